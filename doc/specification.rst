@@ -1,0 +1,607 @@
+==========================
+Maupin-TR specification
+==========================
+
+Maupin-TR is the timing recovery of a 100ZR coherent receiver. It sits between
+chromatic-dispersion compensation and the adaptive equalizer, and takes one block
+of 32 complex samples per polarization and cycle of the 1.0625 GHz compute clock.
+The ADCs run at 1.1 to 1.2 samples per symbol, so the block resamples each
+polarization to one value per symbol with a four-tap polyphase interpolator and
+closes one timing loop for both polarizations, which share the transmitter's
+symbol clock. Sixteen identical tiles (``tr_tile``) do the arithmetic, eight per
+polarization. The top (``maupin_tr``) holds the input and output stages, the
+broadcast and reduction spines, the loop hub, the register block with its
+AHB-Lite slave and the clock-enable control.
+
+The design is built as two levels on ASAP7. The tile is hardened once and placed
+sixteen times. This document fixes the function cycle by cycle, every width and
+rounding, the resets and the physical budgets. The reference model in
+``model/`` follows it bit for bit.
+
+Terms and formats
+=================
+
+Numbers are two's complement unless marked unsigned. ``x >>> k`` is an
+arithmetic right shift (rounds towards minus infinity). ``x[a:b]`` is a bit
+field. A phase is unsigned, in units of 2^-24 symbol, and wraps modulo one
+symbol.
+
+.. list-table:: Parameters and formats
+   :header-rows: 1
+
+   * - Name
+     - Value or format
+   * - ``PHASES``
+     - coefficient phases per row bank, 16 to 64, set to 32 unless the size
+       record in ``runs/`` says otherwise
+   * - Sample
+     - 6-bit signed I and 6-bit signed Q, I in the low bits
+   * - Symbol
+     - 8-bit signed I and 8-bit signed Q, I in the low bits, one fraction bit
+       more than the sample
+   * - Interpolator tap
+     - 8-bit signed, Q1.6
+   * - Band-edge tap
+     - 8-bit signed real part in bits 7:0, 8-bit signed imaginary part in
+       bits 15:8
+   * - ``psi``, ``w``
+     - 24-bit unsigned phase and phase step
+   * - ``phs_scale``
+     - 16-bit unsigned, U7.9, equal to ``PHASES`` times ``r``
+
+Sample stream and phase
+=======================
+
+A cycle with ``smp_valid`` high carries one block of 32 consecutive samples of
+each polarization, sample 0 earliest. Sample ``n`` of polarization ``p`` is at
+bits ``12*(32*p+n)`` upward of ``smp_data``. A cycle with ``smp_valid`` low
+carries nothing, and all indexing below counts valid blocks.
+
+The loop holds a symbol phase ``psi``, the phase at local sample -2 of the
+current block, and a step ``w``, the phase advance per sample. ``w`` is the
+symbol rate over the sample rate, between 0.833 and 0.909 in service, and
+hardware keeps it in [0.75, 1). After every valid block ``psi`` advances by
+``32*w`` modulo one.
+
+Tile ``j`` (0 to 15) serves polarization ``p = j / 8`` as tile ``t = j mod 8``.
+It owns four sample intervals ``i`` = 0 to 3, interval ``i`` starting at local
+sample ``n_i = 4t - 2 + i``. The phase at the start of interval ``i`` is
+
+   ``theta_i = (psi + (4t + i) * w) mod 2^24``
+
+and the interval holds a symbol exactly when ``theta_i + w`` carries out of 24
+bits. Because ``w`` is at least 0.75 and below 1, every interval holds at most
+one symbol and every tile three or four. The 32 intervals of a block start at
+sample -2, so a symbol near the end of a block belongs to the next block, and
+every sample that a tile needs is in the current block or among the last three
+samples of the previous valid block. The window of tile ``t`` is local samples
+``4t-3`` to ``4t+3`` (window index ``m = n - (4t-3)``, 0 to 6). Window samples
+at negative local indices come from the previous valid block of the same
+polarization (sample ``32+n``). After a reset, and until the first valid block
+has passed, they are zero.
+
+Phase index
+-----------
+
+For an interval holding a symbol, the symbol lies a fraction
+``mu = (1 - theta_i) / w`` of a sample after ``n_i``. The hardware replaces
+``1/w`` by the programmed nominal ratio held in ``phs_scale``:
+
+   ``d_i = (2^24 - theta_i) mod 2^24`` (24 bits)
+
+   ``k_i = min(PHASES - 1, (d_i[23:12] * phs_scale) >> 21)``
+
+``k_i`` is the coefficient row used for the symbol of interval ``i``. With
+``w`` within a few hundred ppm of the nominal value, the error of ``mu`` stays
+far below one row step.
+
+Slot map
+--------
+
+The tile emits up to four symbols per cycle in slots ``s`` = 0 to 3. Let
+``c_i`` be the carry of interval ``i``. If all four carry, slot ``s`` takes
+interval ``s``. Otherwise exactly one interval ``z`` has no carry, slot ``s``
+takes interval ``s`` for ``s < z`` and interval ``s + 1`` for ``s >= z``, and
+slot 3 is not valid. So slots 0 to 2 are valid for every valid block, and
+slot 3 only when all four intervals carry.
+
+Interpolator
+------------
+
+Slot ``s`` with interval ``i`` and row ``k`` uses window samples ``x_m``,
+``m = i`` to ``i + 3`` (local samples ``n_i - 1`` to ``n_i + 2``), and the four
+taps ``h_0`` to ``h_3`` of active row ``k``, tap ``q`` in bits ``8q+7:8q`` of
+the row. For each of I and Q separately:
+
+   ``acc = sum over q of h_q * x_(i+q)`` (16-bit signed)
+
+   ``y = sign(acc) * ((|acc| + 16) >> 5)``, then saturated to [-128, 127]
+
+This is rounding half away from zero at bit 5. A slot that is not valid keeps
+its last symbol on its data bits.
+
+Band-edge timing-error detector
+-------------------------------
+
+For each interval ``i`` the detector filters the window samples ``x_i`` to
+``x_(i+3)`` (complex, ``x = xI + j xQ``) with the four band-edge taps
+``b_q = bR_q + j bI_q`` of the active tap bank and with their conjugates:
+
+   ``u_i = sum over q of b_q * x_(i+q)``
+
+   ``l_i = sum over q of conj(b_q) * x_(i+q)``
+
+Each part of ``u_i`` and ``l_i`` fits 16 bits. They are reduced to 10 bits as
+``u' = u >>> 6`` and ``l' = l >>> 6`` for each part. Then
+
+   ``p_i = u'_i * conj(l'_i)`` (20-bit parts), ``p'_i = p_i >>> 8`` (12-bit parts)
+
+and ``p'_i`` is derotated by the phase of its interval start. The table index is
+``a_i = (theta_i[23:19] + theta_i[18]) mod 32`` (``theta_i`` rounded to 32
+steps), with ``C_a = round(64 cos(2 pi a/32))`` and
+``S_a = round(64 sin(2 pi a/32))``:
+
+   ``qR_i = p'R_i * C_a + p'I_i * S_a``
+
+   ``qI_i = p'I_i * C_a - p'R_i * S_a``
+
+The tile's partial sum is ``ted_sum = (sum over i of q_i) >>> 1`` for each part,
+20 bits, real part in bits 19:0 and imaginary part in bits 39:20. No saturation
+is needed at any step of the detector.
+
+.. list-table:: Derotation table (a = 0 to 7; later entries follow from symmetry)
+   :header-rows: 1
+
+   * - a
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``C_a``
+     - 64
+     - 63
+     - 59
+     - 53
+     - 45
+     - 36
+     - 24
+     - 12
+   * - ``S_a``
+     - 0
+     - 12
+     - 24
+     - 36
+     - 45
+     - 53
+     - 59
+     - 63
+
+``C_(a+8) = -S_a``, ``S_(a+8) = C_a`` for every ``a``, indices modulo 32.
+
+Loop hub
+========
+
+Spine A adds the partial sums of tiles 0 to 7 to ``sx`` and spine B those of
+tiles 8 to 15 to ``sy`` (23-bit parts). The two sums are not added directly.
+Because nothing ahead of the block aligns the polarizations, their detector
+tones can differ in phase, and at half a symbol of skew they cancel. The hub
+therefore keeps a slow average ``dd`` of their phase difference and rotates
+``sy`` onto ``sx`` by the nearest multiple of 22.5 degrees.
+
+Polarization alignment
+----------------------
+
+   ``sx' = sx >>> 11``, ``sy' = sy >>> 11`` (12-bit parts)
+
+   ``pp = sx' * conj(sy')`` (25-bit parts)
+
+   ``dd <= dd + ((pp - dd) >>> 6)`` for each part (25-bit signed register,
+   reset to zero)
+
+The sector ``g`` (0 to 15) of ``dd`` is found with ``A = |ddR|`` and
+``B = |ddI|``:
+
+   ``h = (256 B > 51 A) + (256 B > 171 A) + (171 B > 256 A) + (51 B > 256 A)``
+
+   ``g = h`` if ``ddR >= 0`` and ``ddI >= 0``, ``g = 8 - h`` if ``ddR < 0`` and
+   ``ddI >= 0``, ``g = 8 + h`` if both are negative, ``g = (16 - h) mod 16`` if
+   ``ddR >= 0`` and ``ddI < 0``.
+
+The rotation uses the derotation table at twice the index, ``C_(2g)`` and
+``S_(2g)``. The timing error is
+
+   ``e = 64 * sxI + syI * C_(2g) + syR * S_(2g)`` (32-bit signed)
+
+Loop filter
+-----------
+
+The filter is proportional-integral with power-of-two gains ``KP`` and ``KI``
+(shift counts, 0 to 31). The integrator ``integ`` is 40 bits unsigned in units
+of 2^-40. With the loop enabled, on each hub update
+
+   ``integ <= clamp(integ + (e >>> KI), W_MIN * 2^16, W_MAX * 2^16 + 65535)``
+
+   ``prop <= e >>> KP``
+
+and one cycle later
+
+   ``w <= clamp((integ >> 16) + prop, W_MIN, W_MAX)``
+
+where ``clamp(v, lo, hi) = min(max(v, lo), hi)`` computed without overflow, so
+``hi`` wins when ``lo > hi``. With the loop disabled, ``integ = W_NOM * 2^16``,
+``prop = 0`` and ``w = W_NOM`` in every cycle. The sign of ``e`` is such that a
+symbol grid that runs late raises ``w``.
+
+Lock indication
+---------------
+
+On each hub update ``lock_count`` (8 bits) increments, saturating at 255, when
+``|e| < LOCK_THRESH``, and clears otherwise. ``STATUS.LOCKED`` is
+``lock_count == 255``.
+
+Phase accumulator
+-----------------
+
+``psi`` (24 bits) and ``w`` are registers of the hub. A valid block in the input
+stage takes the current ``psi`` and ``w`` into the broadcast registers, and
+``psi <= (psi + 32*w) mod 2^24`` in the same cycle.
+
+Pipeline
+========
+
+Cycle ``c`` is the cycle in which a block is on ``smp_*`` with ``smp_valid``
+high. A register of stage ``k`` holds that block's data in cycle ``c + k``.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Symbol path
+     - Detector and loop path
+     - Place
+   * - c+1
+     - input register, three-sample history
+     - valid to the hub, ``psi`` and ``w`` read
+     - west strip
+   * - c+2
+     - sample transport register, one window per tile
+     - broadcast registers (``psi``, ``w``, write bus)
+     - beside each tile, spines
+   * - c+3
+     - tile input registers (T1)
+     - tile input registers (T1), band-edge taps read
+     - tile
+   * - c+4
+     - ``theta_i``, carries, ``d_i``, ``a_i`` (T2)
+     - ``u'``, ``l'`` (T2)
+     - tile
+   * - c+5
+     - slot map, row index per slot (T3)
+     - ``p'`` (T3)
+     - tile
+   * - c+6
+     - coefficient rows and sample operands (T4)
+     - ``q`` (T4)
+     - tile
+   * - c+7
+     - 32 products (T5)
+     - ``ted_valid``, ``ted_sum`` (T5)
+     - tile
+   * - c+8
+     - sum, round, saturate, tile output (T6)
+     - spine sums ``sx``, ``sy``
+     - tile, spines
+   * - c+9
+     - output register, ``sym_*`` ports
+     - ``e``, ``dd`` updated
+     - east strip, hub
+   * - c+10
+     -
+     - ``integ``, ``prop``
+     - hub
+   * - c+11
+     -
+     - ``w``
+     - hub
+
+The row read of T4 is one cycle from the row index register of T3 to the
+operand register, as the loop's stability margin requires. A block in the input
+stage in cycle ``c+11`` or later, so on the port in cycle ``c+10`` or later,
+uses the ``w`` that block ``c`` produced. The sector ``g`` is a register loaded from
+``dd`` in every cycle, so an update of ``dd`` reaches ``e`` two updates later.
+
+Latency
+-------
+
+Latency is counted with every cycle valid, from the cycle in which a symbol's
+first base sample is on ``smp_*`` to the cycle in which the symbol is on
+``sym_*``. A symbol of a block on the port in cycle ``c`` leaves in cycle
+``c + 9``. The first three intervals of tile 0 and tile 8 start with samples of
+the previous block, so their symbols take 10 cycles. The limit is 15.
+
+Configuration path
+==================
+
+Coefficient rows and band-edge taps are written through the register block onto
+one write bus (``cfg_wr_en``, ``cfg_wr_addr``, ``cfg_wr_data``, ``cfg_commit``)
+that is broadcast to all sixteen tiles at the same depth as the samples. Address
+0 to 63 is a coefficient row (rows from ``PHASES`` up are ignored), address 64
+to 67 is band-edge tap 0 to 3. A commit is a cycle with ``cfg_commit`` high and
+no write. The bus carries at most one write or commit per cycle.
+
+Each tile holds both banks twice, shadow and active. A write goes to the shadow
+bank. A commit copies every shadow row and tap to the active bank. The commit
+travels down the pipeline as its own token, whether or not a block follows, and
+each bank switches when the token reaches the stage that reads it. Shadow
+writes take the same path, so writes and commits always take effect in bus
+order.
+
+.. list-table:: Bank timing in the tile
+   :header-rows: 1
+
+   * - Event in T1 register in cycle ``k``
+     - Band-edge taps
+     - Coefficient rows
+   * - write
+     - shadow written at the end of ``k``
+     - shadow written at the end of ``k + 2``
+   * - commit
+     - active bank copied at the end of ``k``
+     - active bank copied at the end of ``k + 2``
+
+So a block that reaches T1 in the same cycle as a commit uses the old taps and
+the old rows, and a block that reaches T1 in a later cycle uses the new ones in
+both banks. At the top, a commit issued in the input stage in cycle ``c`` applies
+to the first valid block that is in the input stage after cycle ``c``, in every
+tile. The top's clock-enable control keeps each tile's clock running until a
+commit has reached the row bank.
+
+Clocks and clock enables
+========================
+
+``clk`` (941 ps) clocks everything but the fabric side of the AHB-Lite slave,
+which runs on ``hclk`` (2.5 ns), asynchronous to ``clk``. Each tile's clock
+comes from a clock gate in the spine beside the tile's clock pin. Its enable is
+high in the cycles ``c+2`` to ``c+8`` of every valid block, in the cycles that a
+write or commit needs to pass T1 to T3, and while the compute reset is asserted.
+A tile whose clock stops has cleared ``sym_valid`` and ``ted_valid``, so no
+valid flag is ever held high by a stopped clock. Register banks of the top are
+gated by their own load enables. Every clock gate takes ``scan_en`` on its test
+enable.
+
+A register with a reset has its clock gate enable ORed with the reset. A
+register without a reset (data, held handshake words, coefficient banks) has a
+gate that opens only on its own load enable, so a reset never loads it.
+
+Register block and AHB-Lite slave
+=================================
+
+The slave is an AHB-Lite slave on ``hclk`` with a 12-bit byte address. The
+registers live in the compute domain and are reached over a four-phase request
+and acknowledge handshake. A transfer is held with ``HREADYOUT`` low until the
+compute side has performed it, so transfers take effect in the order in which
+they were issued, and a write that completes with OKAY has reached the input
+stage of the write bus or the register.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``INFO``
+     - RO
+     - see fields
+     - 6:0 ``PHASES``, 12:8 tile count (16)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x000B_0500
+     - 0 ``LOOP_EN``, 12:8 ``KP``, 20:16 ``KI``
+   * - 0x008
+     - ``W_NOM``
+     - RW
+     - 0x00DE_9BD3
+     - 23:0 nominal ``w`` (1/1.15); bits 23:22 read as 1
+   * - 0x00C
+     - ``W_MIN``
+     - RW
+     - 0x00C0_0000
+     - 23:0 lower bound of ``w``; bits 23:22 read as 1
+   * - 0x010
+     - ``W_MAX``
+     - RW
+     - 0x00FF_FFFF
+     - 23:0 upper bound of ``w``; bits 23:22 read as 1
+   * - 0x014
+     - ``PHS_SCALE``
+     - RW
+     - 0x0000_499A
+     - 15:0 ``PHASES`` times ``1/W_NOM``, U7.9
+   * - 0x018
+     - ``COMMIT``
+     - WO
+     - 0
+     - writing 1 to bit 0 issues a commit; reads return 0
+   * - 0x01C
+     - ``LOCK_THRESH``
+     - RW
+     - 0x0010_0000
+     - 31:0 threshold on ``|e|``
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ``LOCKED``, 1 ``w`` at ``W_MIN``, 2 ``w`` at ``W_MAX``, 15:8 ``lock_count``, 19:16 sector ``g``
+   * - 0x024
+     - ``W_CUR``
+     - RO
+     - ``W_NOM``
+     - 23:0 current ``w``
+   * - 0x028
+     - ``BLOCKS``
+     - RO
+     - 0
+     - 31:0 valid blocks accepted, wrapping
+   * - 0x100 + 4r
+     - ``COEF[r]``
+     - WO
+     -
+     - row ``r`` (0 to 63), tap ``q`` in bits 8q+7:8q; reads return 0
+   * - 0x200 + 4q
+     - ``BE_TAP[q]``
+     - WO
+     -
+     - band-edge tap ``q`` (0 to 3), 7:0 real, 15:8 imaginary; reads return 0
+
+Unmapped addresses read as zero and ignore writes, with OKAY. Reads of any size
+return the whole word. A write narrower than a word to any register gets an
+ERROR response and changes nothing, because the write port takes whole rows.
+IDLE and BUSY transfers get a zero-wait OKAY. ``HRESP`` ERROR takes the usual
+two cycles (``HREADYOUT`` low, then high, ``HRESP`` high in both).
+``HRDATA`` holds the data of the last read that completed with OKAY.
+
+Resets
+======
+
+``rst_n`` resets the compute domain. It asserts asynchronously and is released
+through a two-stage synchronizer to a synchronous reset, which the top
+registers once for its own logic and once more in the spines for the tiles.
+``hresetn`` resets the fabric side. The fabric releases it on an ``hclk`` edge,
+as AHB requires, so it is used directly as a synchronous reset.
+
+.. list-table:: Reset lengths and release
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First accepted transfer after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - the block on ``smp_*`` at the fourth rising ``clk`` edge after
+       ``rst_n`` rises; an AHB transfer whose address phase is sampled at the
+       fifth or a later rising ``hclk`` edge after ``rst_n`` rises (one sampled
+       at the first or second gets ERROR, at the third or fourth either)
+   * - ``hresetn``
+     - 4 ``hclk`` cycles, with both clocks running
+     - an AHB transfer in the first cycle after ``hresetn`` rises
+
+What ``rst_n`` clears: every valid, the write bus and commit tokens, the
+handshake's compute-side request synchronizer and acknowledge, ``psi``
+(to 0), ``w``, ``integ``, ``prop``, ``dd``, ``g``, ``lock_count``, ``BLOCKS``,
+the sample history (to zero) and every RW register (to its reset value).
+Coefficient rows and band-edge taps, shadow and active, keep their contents.
+Samples presented while the compute domain is in reset are dropped.
+
+What ``hresetn`` clears: the slave's state, the request flop and the fabric-side
+acknowledge synchronizer. ``HREADYOUT`` is high and ``HRESP`` OKAY during and
+after it. The held address, write data and read data are never reset.
+
+.. list-table:: Outcome of a reset during a transfer
+   :header-rows: 1
+
+   * - Phase of the transfer when the reset asserts
+     - ``hresetn`` alone
+     - ``rst_n`` alone
+   * - address phase accepted, request not yet raised
+     - transfer abandoned, nothing written
+     - ERROR, nothing written
+   * - request raised, not yet seen by the compute side
+     - the compute side may still see it and perform the access with the held
+       address and data, or not at all; never another address or value
+     - ERROR, nothing written
+   * - access performed, acknowledge not yet seen by the fabric
+     - the write has taken effect; the fabric never sees its completion
+     - ERROR; a coefficient or tap write has taken effect, a register write
+       is cleared by the reset
+   * - acknowledge seen
+     - the transfer has completed
+     - the transfer completes with OKAY and the held read data
+
+With both resets together the transfer is abandoned and every register but the
+coefficient and tap banks returns to its reset value. An AHB transfer while the
+compute domain is in reset gets ERROR. The compute side sees ``rst_n`` within
+one ``clk`` cycle and the fabric within three ``hclk`` cycles, which the
+minimum lengths cover.
+
+Scan and test
+=============
+
+Every flip-flop is a scan flip-flop with a synchronous reset or none, because
+ASAP7 has no scan flip-flop with an asynchronous one. The two flops of the
+``rst_n`` synchronizer are the exception, and in ``scan_mode`` the synchronizer
+is bypassed so that ``rst_n`` drives the compute reset directly. ``scan_en``
+holds every clock gate open. The top has 18 chains: chain ``j`` (0 to 15)
+through tile ``j``'s own chain, chain 16 through the top's ``clk`` registers and
+chain 17 through its ``hclk`` registers. No chain ends on a synchronizer's first
+stage. In ``shift`` mode both clocks run at 10 ns.
+
+Floorplan and budgets
+=====================
+
+The tile is square at 58% starting utilization and routes on M1 to M5. The
+window enters on the west edge (M4) in sample order, symbols leave on the east
+edge (M4) in slot order, and ``phs_*``, ``cfg_*``, ``ted_*``, ``tile_index``,
+``clk``, ``rst_n`` and scan pins are on the north edge (M5), with ``clk`` at
+the middle. The coefficient banks sit between the phase adder under the north
+edge and the multipliers towards the east.
+
+The top is square. Sixteen tiles form four rows of four, tile ``j`` in row
+``j / 4`` and column ``j mod 4`` counted from the south-west. Rows 1 and 3 are
+mirrored about the x axis, so rows 0 and 1 face spine A with their north edges
+and rows 2 and 3 face spine B. Plain channels between tiles are 10 um wide,
+within the limit of 12 um, and hold only wires, repeaters and clock buffers. A
+west strip holds the input stage, an east strip the output stage, and a south
+strip the register block, the AHB-Lite slave and the clock and reset entry.
+Signals route to M7, and M8 and M9 carry power only.
+
+Tile port budgets
+-----------------
+
+Every tile input lands in a T1 register except ``rst_n`` and ``scan_en``, and
+every tile output leaves a register. The top's transport and broadcast registers
+sit beside the tiles and its spine and output registers take the rest of the
+cycle, so the budgets below are set against the mean clock arrival at the
+tile's registers.
+
+.. list-table:: Tile port budgets (ps, ``clk`` = 941)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+     - Reason
+   * - ``win_*``, ``phs_*``, ``tile_index``, ``cfg_*``
+     - 450
+     -
+     - top transport and broadcast registers within one channel of the pin
+   * - ``rst_n``
+     - 300
+     -
+     - sync reset fans out to the tile's control registers
+   * - ``sym_*``
+     -
+     - 500
+     - repeated wire to the east strip, up to 300 um
+   * - ``ted_*``
+     -
+     - 500
+     - eight-input adder in the spine
+
+Power
+=====
+
+The static drop limit of 2% of the supply is shared as 0.5% inside the tile
+and 1.5% in the top. The tile grid has followpin rails on M1 and M2 and straps
+on M4 and M5, with its supply pins on the M5 straps. The top has a mesh on M8
+and M9 that reaches the tiles' M5 straps through via stacks and the top's own
+rows through straps on M4 and M5. Each supply has its own flip-chip bump array
+at 50 um pitch, the two arrays offset by 25 um in both directions, and each
+bump feeds the M9 straps at points spread over its 16 um pad.

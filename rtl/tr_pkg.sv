@@ -1,0 +1,7 @@
+package tr_pkg;
+
+  localparam int PHASES = 32;
+  localparam int TILES = 16;
+  localparam int PHASE_BITS = $clog2(PHASES);
+
+endpackage
