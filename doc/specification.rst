@@ -47,7 +47,8 @@ symbol.
    * - ``psi``, ``w``
      - 24-bit unsigned phase and phase step
    * - ``phs_scale``
-     - 16-bit unsigned, U7.9, equal to ``PHASES`` times ``r``
+     - 16-bit unsigned, U7.9, equal to ``PHASES`` times ``r = 1/W_NOM``,
+       rounded to nearest
 
 Sample stream and phase
 =======================
@@ -231,6 +232,12 @@ and one cycle later
 
    ``w <= clamp((integ >> 16) + prop, W_MIN, W_MAX)``
 
+A hub update is the cycle in which the spine sums of a valid block are in the
+hub (cycle ``c+8`` of the pipeline table, with ``e`` loaded at its end). With
+the loop enabled, ``integ`` and ``prop`` change only after hub updates, and
+``w`` is recomputed from them in every cycle, so a write to ``W_MIN`` or
+``W_MAX`` applies at once.
+
 where ``clamp(v, lo, hi) = min(max(v, lo), hi)`` computed without overflow, so
 ``hi`` wins when ``lo > hi``. With the loop disabled, ``integ = W_NOM * 2^16``,
 ``prop = 0`` and ``w = W_NOM`` in every cycle. The sign of ``e`` is such that a
@@ -240,7 +247,9 @@ Lock indication
 ---------------
 
 On each hub update ``lock_count`` (8 bits) increments, saturating at 255, when
-``|e| < LOCK_THRESH``, and clears otherwise. ``STATUS.LOCKED`` is
+``|e| < LOCK_THRESH``, and clears otherwise. The comparison is unsigned on the
+33-bit magnitude of ``e``. ``lock_count`` is updated one cycle after ``e``,
+together with ``integ``. ``STATUS.LOCKED`` is
 ``lock_count == 255``.
 
 Phase accumulator
@@ -312,14 +321,15 @@ The row read of T4 is one cycle from the row index register of T3 to the
 operand register, as the loop's stability margin requires. A block in the input
 stage in cycle ``c+11`` or later, so on the port in cycle ``c+10`` or later,
 uses the ``w`` that block ``c`` produced. The sector ``g`` is a register loaded from
-``dd`` in every cycle, so an update of ``dd`` reaches ``e`` two updates later.
+``dd`` in every cycle, so ``e`` uses the sector of ``dd`` as it stood two cycles
+before.
 
 Latency
 -------
 
 Latency is counted with every cycle valid, from the cycle in which a symbol's
-first base sample is on ``smp_*`` to the cycle in which the symbol is on
-``sym_*``. A symbol of a block on the port in cycle ``c`` leaves in cycle
+first base sample (the earliest of the four samples it is interpolated from) is
+on ``smp_*`` to the cycle in which the symbol is on ``sym_*``. A symbol of a block on the port in cycle ``c`` leaves in cycle
 ``c + 9``. The first three intervals of tile 0 and tile 8 start with samples of
 the previous block, so their symbols take 10 cycles. The limit is 15.
 
@@ -439,7 +449,8 @@ stage of the write bus or the register.
      - ``STATUS``
      - RO
      - 0
-     - 0 ``LOCKED``, 1 ``w`` at ``W_MIN``, 2 ``w`` at ``W_MAX``, 15:8 ``lock_count``, 19:16 sector ``g``
+     - 0 ``LOCKED``, 1 ``AT_MIN`` (``w`` equals ``W_MIN``), 2 ``AT_MAX``
+       (``w`` equals ``W_MAX``), 15:8 ``lock_count``, 19:16 sector ``g``
    * - 0x024
      - ``W_CUR``
      - RO
@@ -461,12 +472,21 @@ stage of the write bus or the register.
      -
      - band-edge tap ``q`` (0 to 3), 7:0 real, 15:8 imaginary; reads return 0
 
-Unmapped addresses read as zero and ignore writes, with OKAY. Reads of any size
-return the whole word. A write narrower than a word to any register gets an
-ERROR response and changes nothing, because the write port takes whole rows.
-IDLE and BUSY transfers get a zero-wait OKAY. ``HRESP`` ERROR takes the usual
-two cycles (``HREADYOUT`` low, then high, ``HRESP`` high in both).
-``HRDATA`` holds the data of the last read that completed with OKAY.
+The register is selected by ``HADDR[11:2]``. Unmapped addresses read as zero
+and ignore writes, with OKAY. Fields not listed read as zero and ignore writes.
+Reads of any size up to a word return the whole word. A write narrower than a
+word, at any address, gets an ERROR response and changes nothing, because the
+coefficient write port takes whole rows. A transfer with ``HSIZE`` above a word
+gets ERROR. A NONSEQ or SEQ transfer while the compute domain is in reset gets
+ERROR. IDLE and BUSY transfers get a zero-wait OKAY in every state. ERROR is
+answered on the fabric side without a request to the compute side and takes the
+usual two cycles (``HREADYOUT`` low, then high, ``HRESP`` high in both). Every
+other transfer goes over the handshake and completes within 8 ``hclk`` cycles
+with both clocks at their periods. ``HRDATA`` changes only when a read
+completes with OKAY and holds that data until the next one. A read of
+``STATUS``, ``W_CUR`` or ``BLOCKS`` returns the value in one ``clk`` cycle
+between the address phase and the completion. ``PHS_SCALE`` is written only
+while the stream is idle, because a block in flight may use either value.
 
 Resets
 ======
@@ -486,7 +506,8 @@ as AHB requires, so it is used directly as a synchronous reset.
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running
      - the block on ``smp_*`` at the fourth rising ``clk`` edge after
-       ``rst_n`` rises; an AHB transfer whose address phase is sampled at the
+       ``rst_n`` rises (``rst_n`` rising at least a setup time before the
+       first); an AHB transfer whose address phase is sampled at the
        fifth or a later rising ``hclk`` edge after ``rst_n`` rises (one sampled
        at the first or second gets ERROR, at the third or fourth either)
    * - ``hresetn``
@@ -494,14 +515,15 @@ as AHB requires, so it is used directly as a synchronous reset.
      - an AHB transfer in the first cycle after ``hresetn`` rises
 
 What ``rst_n`` clears: every valid, the write bus and commit tokens, the
-handshake's compute-side request synchronizer and acknowledge, ``psi``
+handshake's acknowledge and its compute-side request synchronizer (held at zero
+through its input while the reset is asserted), ``psi``
 (to 0), ``w``, ``integ``, ``prop``, ``dd``, ``g``, ``lock_count``, ``BLOCKS``,
 the sample history (to zero) and every RW register (to its reset value).
 Coefficient rows and band-edge taps, shadow and active, keep their contents.
 Samples presented while the compute domain is in reset are dropped.
 
 What ``hresetn`` clears: the slave's state, the request flop and the fabric-side
-acknowledge synchronizer. ``HREADYOUT`` is high and ``HRESP`` OKAY during and
+acknowledge synchronizer (held at zero through its input). ``HREADYOUT`` is high and ``HRESP`` OKAY during and
 after it. The held address, write data and read data are never reset.
 
 .. list-table:: Outcome of a reset during a transfer
@@ -519,14 +541,19 @@ after it. The held address, write data and read data are never reset.
      - ERROR, nothing written
    * - access performed, acknowledge not yet seen by the fabric
      - the write has taken effect; the fabric never sees its completion
-     - ERROR; a coefficient or tap write has taken effect, a register write
-       is cleared by the reset
+     - ERROR; a coefficient or tap write or a commit has reached the shadow
+       or active banks of all tiles or of none, a register write is cleared
+       by the reset
    * - acknowledge seen
      - the transfer has completed
      - the transfer completes with OKAY and the held read data
 
-With both resets together the transfer is abandoned and every register but the
-coefficient and tap banks returns to its reset value. An AHB transfer while the
+The rows of the table are the phase of the transfer when the compute side's
+reset takes effect. The fabric sees it up to three ``hclk`` cycles later, so a
+transfer whose acknowledge the fabric sees in that time completes with OKAY.
+With both resets together the transfer is abandoned and every register of the
+map returns to its reset value. ``HRDATA`` keeps the last read data, and a row
+or tap write that the compute side had already performed has taken effect. An AHB transfer while the
 compute domain is in reset gets ERROR. The compute side sees ``rst_n`` within
 one ``clk`` cycle and the fabric within three ``hclk`` cycles, which the
 minimum lengths cover.

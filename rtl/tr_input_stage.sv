@@ -1,0 +1,71 @@
+module tr_input_stage (
+  input  logic          clk,
+  input  logic          reset_n,
+  input  logic          smp_valid,
+  input  logic [767:0]  smp_data,
+  output logic          block_valid,
+  output logic [15:0]   window_valid,
+  output logic [1343:0] window_data
+);
+
+  logic              accept;
+  logic [1:0][347:0] body;
+  logic [1:0][35:0]  tail;
+  logic [1:0][35:0]  history;
+  logic [1:0][419:0] extended;
+  logic [15:0][83:0] window;
+
+  assign accept = smp_valid & reset_n;
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block_valid <= 1'b0;
+    end else begin
+      block_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      body[0] <= smp_data[347:0];
+      body[1] <= smp_data[731:384];
+    end
+  end
+
+  // samples 29 to 31 of the last two valid blocks
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tail <= '0;
+      history <= '0;
+    end else if (accept) begin
+      tail[0] <= smp_data[383:348];
+      tail[1] <= smp_data[767:732];
+      history <= tail;
+    end
+  end
+
+  // local samples -3 to 31 of each polarization
+  assign extended[0] = {tail[0], body[0], history[0]};
+  assign extended[1] = {tail[1], body[1], history[1]};
+
+  // sample transport
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_valid <= '0;
+    end else begin
+      window_valid <= {16{block_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_valid) begin
+      for (int j = 0; j < 16; j++) begin
+        window[j] <= extended[j / 8][48 * (j % 8) +: 84];
+      end
+    end
+  end
+
+  assign window_data = window;
+
+endmodule
