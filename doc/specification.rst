@@ -196,7 +196,12 @@ therefore keeps a slow average ``dd`` of their phase difference and rotates
 Polarization alignment
 ----------------------
 
-   ``sx' = sx >>> 11``, ``sy' = sy >>> 11`` (12-bit parts)
+   ``sx' = sat12(sx >>> 4)``, ``sy' = sat12(sy >>> 4)`` (12-bit parts,
+   saturated to [-2048, 2047])
+
+The shift is small because the spine sums of a QPSK stream at the ADC's working
+level stay within a few thousand, and a larger shift leaves ``dd`` at a few
+LSB, so that the sector no longer follows the skew.
 
    ``pp = sx' * conj(sy')`` (25-bit parts)
 
@@ -246,11 +251,19 @@ symbol grid that runs late raises ``w``.
 Lock indication
 ---------------
 
-On each hub update ``lock_count`` (8 bits) increments, saturating at 255, when
-``|e| < LOCK_THRESH``, and clears otherwise. The comparison is unsigned on the
-33-bit magnitude of ``e``. ``lock_count`` is updated one cycle after ``e``,
-together with ``integ``. ``STATUS.LOCKED`` is
-``lock_count == 255``.
+A single error value cannot tell lock from drift, because the error of a locked
+loop is as noisy as that of a drifting one. Lock is judged from the real part of
+the rotated sum, which is large and positive only while the detector tone is
+held at the lock point. On each hub update, together with ``e``,
+
+   ``er = 64 * sxR + syR * C_(2g) - syI * S_(2g)`` (32-bit signed)
+
+and one cycle later, together with ``integ``,
+
+   ``lock_level <= lock_level + ((er - lock_level) >>> 8)`` (32-bit signed
+   register, reset to zero)
+
+``STATUS.LOCKED`` is ``lock_level > LOCK_THRESH``, compared as signed numbers.
 
 Phase accumulator
 -----------------
@@ -340,8 +353,11 @@ Coefficient rows and band-edge taps are written through the register block onto
 one write bus (``cfg_wr_en``, ``cfg_wr_addr``, ``cfg_wr_data``, ``cfg_commit``)
 that is broadcast to all sixteen tiles at the same depth as the samples. Address
 0 to 63 is a coefficient row (rows from ``PHASES`` up are ignored), address 64
-to 67 is band-edge tap 0 to 3. A commit is a cycle with ``cfg_commit`` high and
-no write. The bus carries at most one write or commit per cycle.
+to 67 is band-edge tap 0 to 3, and addresses 68 to 127 are ignored. A commit is
+a cycle with ``cfg_commit`` high and no write. The bus carries at most one write
+or commit per cycle, and ``cfg_wr_en`` and ``cfg_commit`` are never high
+together. A write or commit that is in a tile's T1 to T3 registers when the
+tile's reset is asserted is lost in every tile alike.
 
 Each tile holds both banks twice, shadow and active. A write goes to the shadow
 bank. A commit copies every shadow row and tap to the active bank. The commit
@@ -413,23 +429,23 @@ stage of the write bus or the register.
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x000B_0500
+     - 0x0000_0600
      - 0 ``LOOP_EN``, 12:8 ``KP``, 20:16 ``KI``
    * - 0x008
      - ``W_NOM``
      - RW
      - 0x00DE_9BD3
-     - 23:0 nominal ``w`` (1/1.15); bits 23:22 read as 1
+     - 23:0 nominal ``w`` (1/1.15); bits 23:22 are fixed at 1
    * - 0x00C
      - ``W_MIN``
      - RW
      - 0x00C0_0000
-     - 23:0 lower bound of ``w``; bits 23:22 read as 1
+     - 23:0 lower bound of ``w``; bits 23:22 are fixed at 1
    * - 0x010
      - ``W_MAX``
      - RW
      - 0x00FF_FFFF
-     - 23:0 upper bound of ``w``; bits 23:22 read as 1
+     - 23:0 upper bound of ``w``; bits 23:22 are fixed at 1
    * - 0x014
      - ``PHS_SCALE``
      - RW
@@ -444,13 +460,13 @@ stage of the write bus or the register.
      - ``LOCK_THRESH``
      - RW
      - 0x0010_0000
-     - 31:0 threshold on ``|e|``
+     - 31:0 signed threshold on ``lock_level``
    * - 0x020
      - ``STATUS``
      - RO
      - 0
      - 0 ``LOCKED``, 1 ``AT_MIN`` (``w`` equals ``W_MIN``), 2 ``AT_MAX``
-       (``w`` equals ``W_MAX``), 15:8 ``lock_count``, 19:16 sector ``g``
+       (``w`` equals ``W_MAX``), 19:16 sector ``g``
    * - 0x024
      - ``W_CUR``
      - RO
@@ -461,6 +477,11 @@ stage of the write bus or the register.
      - RO
      - 0
      - 31:0 valid blocks accepted, wrapping
+   * - 0x02C
+     - ``LOCK_LEVEL``
+     - RO
+     - 0
+     - 31:0 ``lock_level``, signed
    * - 0x100 + 4r
      - ``COEF[r]``
      - WO
@@ -517,7 +538,7 @@ as AHB requires, so it is used directly as a synchronous reset.
 What ``rst_n`` clears: every valid, the write bus and commit tokens, the
 handshake's acknowledge and its compute-side request synchronizer (held at zero
 through its input while the reset is asserted), ``psi``
-(to 0), ``w``, ``integ``, ``prop``, ``dd``, ``g``, ``lock_count``, ``BLOCKS``,
+(to 0), ``w``, ``integ``, ``prop``, ``dd``, ``g``, ``lock_level``, ``BLOCKS``,
 the sample history (to zero) and every RW register (to its reset value).
 Coefficient rows and band-edge taps, shadow and active, keep their contents.
 Samples presented while the compute domain is in reset are dropped.

@@ -34,7 +34,8 @@ module maupin_tr (
   logic [15:0]   tile_enable;
   logic [23:0]   psi;
   logic [23:0]   w;
-  logic [7:0]    lock_count;
+  logic          locked;
+  logic [31:0]   lock_level;
   logic [3:0]    sector;
   logic [31:0]   blocks;
   logic          loop_enable;
@@ -122,7 +123,8 @@ module maupin_tr (
     .lock_threshold (lock_threshold),
     .psi            (psi),
     .w              (w),
-    .lock_count     (lock_count),
+    .locked         (locked),
+    .lock_level     (lock_level),
     .sector         (sector),
     .blocks         (blocks)
   );
@@ -137,7 +139,8 @@ module maupin_tr (
     .acknowledge     (acknowledge),
     .read_data       (read_data),
     .w               (w),
-    .lock_count      (lock_count),
+    .locked          (locked),
+    .lock_level      (lock_level),
     .sector          (sector),
     .blocks          (blocks),
     .loop_enable     (loop_enable),

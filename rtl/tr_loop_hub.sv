@@ -15,7 +15,8 @@ module tr_loop_hub (
   input  logic [31:0] lock_threshold,
   output logic [23:0] psi,
   output logic [23:0] w,
-  output logic [7:0]  lock_count,
+  output logic        locked,
+  output logic [31:0] lock_level,
   output logic [3:0]  sector,
   output logic [31:0] blocks
 );
@@ -25,6 +26,11 @@ module tr_loop_hub (
   logic signed [22:0] sx_imag;
   logic signed [22:0] sy_real;
   logic signed [22:0] sy_imag;
+  logic signed [22:0] sx_real;
+  logic signed [18:0] sx_real_scaled;
+  logic signed [18:0] sx_imag_scaled;
+  logic signed [18:0] sy_real_scaled;
+  logic signed [18:0] sy_imag_scaled;
   logic signed [11:0] x_real;
   logic signed [11:0] x_imag;
   logic signed [11:0] y_real;
@@ -47,7 +53,9 @@ module tr_loop_hub (
   logic signed [7:0]  rotate_sin;
   logic signed [31:0] error_next;
   logic signed [31:0] error;
-  logic        [31:0] error_magnitude;
+  logic signed [31:0] level_next;
+  logic signed [31:0] level_sample;
+  logic signed [31:0] level_step;
   logic signed [31:0] integ_step;
   logic signed [41:0] integ_sum;
   logic        [39:0] integ_lower;
@@ -62,22 +70,23 @@ module tr_loop_hub (
   logic               w_above;
   logic        [23:0] w_next;
   logic               bounds_crossed;
-  logic               unused_sum_bits;
 
   assign update = sum_valid_x & sum_valid_y;
 
-  // the real part of sx enters only through pp
-  assign unused_sum_bits = ^sum_x[10:0];
-
+  assign sx_real = sum_x[22:0];
   assign sx_imag = sum_x[45:23];
   assign sy_real = sum_y[22:0];
   assign sy_imag = sum_y[45:23];
 
   // polarization alignment
-  assign x_real = sum_x[22:11];
-  assign x_imag = sum_x[45:34];
-  assign y_real = sum_y[22:11];
-  assign y_imag = sum_y[45:34];
+  assign sx_real_scaled = 19'(sx_real >>> 4);
+  assign sx_imag_scaled = 19'(sx_imag >>> 4);
+  assign sy_real_scaled = 19'(sy_real >>> 4);
+  assign sy_imag_scaled = 19'(sy_imag >>> 4);
+  assign x_real = saturate_12(sx_real_scaled);
+  assign x_imag = saturate_12(sx_imag_scaled);
+  assign y_real = saturate_12(sy_real_scaled);
+  assign y_imag = saturate_12(sy_imag_scaled);
 
   // dd + ((pp - dd) >>> 6) equals (pp + 63 dd) >>> 6, which needs one carry chain
   assign blend_real = x_real * y_real + x_imag * y_imag + (31'(dd_real) <<< 6) - 31'(dd_real);
@@ -171,9 +180,13 @@ module tr_loop_hub (
   // timing error
   assign error_next = (32'(sx_imag) <<< 6) + sy_imag * rotate_cos + sy_real * rotate_sin;
 
+  // real part of the rotated sum for the lock level
+  assign level_next = (32'(sx_real) <<< 6) + sy_real * rotate_cos - sy_imag * rotate_sin;
+
   always_ff @(posedge clk) begin
     if (update) begin
       error <= error_next;
+      level_sample <= level_next;
     end
   end
 
@@ -239,19 +252,17 @@ module tr_loop_hub (
   end
 
   // lock indication
-  assign error_magnitude = error[31] ? 32'(-error) : 32'(error);
+  assign level_step = (level_sample - signed'(lock_level)) >>> 8;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lock_count <= '0;
+      lock_level <= '0;
     end else if (error_valid) begin
-      if (error_magnitude >= lock_threshold) begin
-        lock_count <= '0;
-      end else if (lock_count != 8'd255) begin
-        lock_count <= lock_count + 8'd1;
-      end
+      lock_level <= lock_level + level_step;
     end
   end
+
+  assign locked = signed'(lock_level) > signed'(lock_threshold);
 
   // phase accumulator and block count
   always_ff @(posedge clk) begin
@@ -263,5 +274,15 @@ module tr_loop_hub (
       blocks <= blocks + 32'd1;
     end
   end
+
+  function automatic logic signed [11:0] saturate_12(input logic signed [18:0] value);
+    if (value > 19'sd2047) begin
+      return 12'sd2047;
+    end else if (value < -19'sd2048) begin
+      return -12'sd2048;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
 
 endmodule

@@ -10,7 +10,8 @@ module tr_reg_block
   output logic        acknowledge,
   output logic [31:0] read_data,
   input  logic [23:0] w,
-  input  logic [7:0]  lock_count,
+  input  logic        locked,
+  input  logic [31:0] lock_level,
   input  logic [3:0]  sector,
   input  logic [31:0] blocks,
   output logic        loop_enable,
@@ -39,6 +40,7 @@ module tr_reg_block
   localparam logic [9:0] ADDRESS_STATUS      = 10'h008;
   localparam logic [9:0] ADDRESS_W_CUR       = 10'h009;
   localparam logic [9:0] ADDRESS_BLOCKS      = 10'h00A;
+  localparam logic [9:0] ADDRESS_LOCK_LEVEL  = 10'h00B;
 
   logic        request_cleared;
   logic        request_synced;
@@ -82,8 +84,8 @@ module tr_reg_block
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loop_enable <= 1'b0;
-      kp <= 5'd5;
-      ki <= 5'd11;
+      kp <= 5'd6;
+      ki <= 5'd0;
     end else if (write && request_address == ADDRESS_CTRL) begin
       loop_enable <= request_data[0];
       kp <= request_data[12:8];
@@ -164,9 +166,10 @@ module tr_reg_block
       ADDRESS_W_MAX:       read_word = {8'd0, w_maximum};
       ADDRESS_PHS_SCALE:   read_word = {16'd0, phs_scale};
       ADDRESS_LOCK_THRESH: read_word = lock_threshold;
-      ADDRESS_STATUS:      read_word = {12'd0, sector, lock_count, 5'd0, w == w_maximum, w == w_minimum, lock_count == 8'd255};
+      ADDRESS_STATUS:      read_word = {12'd0, sector, 13'd0, w == w_maximum, w == w_minimum, locked};
       ADDRESS_W_CUR:       read_word = {8'd0, w};
       ADDRESS_BLOCKS:      read_word = blocks;
+      ADDRESS_LOCK_LEVEL:  read_word = lock_level;
       default:             read_word = 32'd0;
     endcase
   end
