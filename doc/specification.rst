@@ -459,8 +459,9 @@ stage of the write bus or the register.
    * - 0x01C
      - ``LOCK_THRESH``
      - RW
-     - 0x0010_0000
-     - 31:0 signed threshold on ``lock_level``
+     - 0x0002_0000
+     - 31:0 signed threshold on ``lock_level``, about half the locked level
+       at the working signal level
    * - 0x020
      - ``STATUS``
      - RO

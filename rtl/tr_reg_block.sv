@@ -127,7 +127,7 @@ module tr_reg_block
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lock_threshold <= 32'h0010_0000;
+      lock_threshold <= 32'h0002_0000;
     end else if (write && request_address == ADDRESS_LOCK_THRESH) begin
       lock_threshold <= request_data;
     end

@@ -1,0 +1,1 @@
+from .maupin_tr import PHASES, TILES, Tile, Top
