@@ -1,6 +1,11 @@
+import re
+from pathlib import Path
+
 import numpy as np
 
-PHASES = 32
+# the row count follows the RTL package, so that both always agree
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "tr_pkg.sv"
+PHASES = int(re.search(r"localparam\s+int\s+PHASES\s*=\s*(\d+)\s*;", PACKAGE.read_text())[1])
 TILES = 16
 PHASE_ONE = 1 << 24
 PHASE_MASK = PHASE_ONE - 1

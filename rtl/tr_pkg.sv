@@ -1,6 +1,6 @@
 package tr_pkg;
 
-  localparam int PHASES = 32;
+  localparam int PHASES = 16;
   localparam int TILES = 16;
   localparam int PHASE_BITS = $clog2(PHASES);
 
