@@ -58,9 +58,9 @@ module tr_input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_valid) begin
-      for (int j = 0; j < 16; j++) begin
+  for (genvar j = 0; j < 16; j++) begin : g_window
+    always_ff @(posedge clk) begin
+      if (block_valid) begin
         window[j] <= extended[j / 8][48 * (j % 8) +: 84];
       end
     end
