@@ -32,8 +32,8 @@ symbol.
    * - Name
      - Value or format
    * - ``PHASES``
-     - coefficient phases per row bank, 16 to 64, set to 32 unless the size
-       record in ``runs/`` says otherwise
+     - coefficient phases per row bank, 16 to 64, set to 16 in ``tr_pkg``
+       for the reason that the size record in ``runs/`` gives
    * - Sample
      - 6-bit signed I and 6-bit signed Q, I in the low bits
    * - Symbol
@@ -449,8 +449,9 @@ stage of the write bus or the register.
    * - 0x014
      - ``PHS_SCALE``
      - RW
-     - 0x0000_499A
-     - 15:0 ``PHASES`` times ``1/W_NOM``, U7.9
+     - 0x0000_24CD
+     - 15:0 ``PHASES`` times ``1/W_NOM``, U7.9; the reset value is
+       ``PHASES`` times 1.15 times 512, rounded
    * - 0x018
      - ``COMMIT``
      - WO

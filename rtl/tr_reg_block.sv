@@ -28,6 +28,9 @@ module tr_reg_block
   output logic        bus_commit
 );
 
+  // PHASES times 1.15 times 512, rounded
+  localparam logic [15:0] PHS_SCALE_RESET = 16'((PHASES * 5888 + 5) / 10);
+
   // word addresses
   localparam logic [9:0] ADDRESS_INFO        = 10'h000;
   localparam logic [9:0] ADDRESS_CTRL        = 10'h001;
@@ -119,7 +122,7 @@ module tr_reg_block
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      phs_scale <= 16'h499A;
+      phs_scale <= PHS_SCALE_RESET;
     end else if (write && request_address == ADDRESS_PHS_SCALE) begin
       phs_scale <= request_data[15:0];
     end
