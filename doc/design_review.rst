@@ -1,0 +1,144 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it. A second review of the plan added cases 13
+to 15. Each row gives the failing case as found, its severity, the fix that the
+specification now contains, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four registers on the phase path against two on the sample path paired
+       block b with the phase of block b-1. After one empty cycle at 1.15
+       samples per symbol a block got psi 0.926 instead of 0.100 and emitted 28
+       symbols instead of 27.
+     - serious
+     - The samples are delayed in the top so that a block's window and its own
+       psi and w load into the tile in the same cycle, from the same valid, at
+       the same depth for all tiles.
+     - Top testbench run ``gaps`` (single empty cycles and long gaps, bit-exact);
+       model loop study across gaps (no symbol slip).
+   * - 2
+     - A two-stage synchronizer on hresetn cleared a NONSEQ write in the first
+       cycle after release while HREADYOUT read 1, so the master saw OKAY for a
+       lost write.
+     - serious
+     - hresetn is the fabric domain's synchronous reset with an input delay.
+     - Top testbench run ``resets``: a write and a read in the first cycle after
+       hresetn ends, at the minimum length.
+   * - 3
+     - Banks behind their own clock gates saw no edge during reset, so psi and
+       every sym_valid were unknown after power-up with no traffic.
+     - serious
+     - Every clock gate of a register with a reset ORs the reset into its
+       enable.
+     - Four-state reset simulation with no traffic during reset; testbench
+       resets from a random state while idle.
+   * - 4
+     - A reset of one domain alone changed the handshake's held words while the
+       other side used them (address 0 written with 0, or 0 read with OKAY).
+     - serious
+     - Only the request and acknowledge flops are reset. The held address,
+       write data and read data are not, and the specification states the
+       outcome of each reset in each phase of a transfer.
+     - Top testbench run ``resets``: each reset, alone and together, in every
+       cycle of a write and of a read between the clocks.
+   * - 5
+     - With both rails on one interleaved 50 um bump array each rail had a bump
+       every 71 um, and the top's static drop exceeded its 1.5% share.
+     - serious
+     - Each rail has its own 50 um array, the two offset by 25 um, fed at points
+       spread over each 16 um pad on the M9 straps.
+     - Feed points generated in the power grid stage; the sign-off ir check at
+       the top (not yet run).
+   * - 6
+     - A clock trunk from the south edge put 86 to 106 ps between the spine A
+       and spine B tile roots.
+     - serious
+     - The clock runs to the die centre, and a scripted H-tree reaches all
+       sixteen tile clock gates over equal lengths, with the top's registers
+       taken from it at matched delay.
+     - Skew script across both levels after the top's clock tree (not yet run).
+   * - 7
+     - The window was overwritten one cycle after it loaded, three cycles before
+       the coefficients were ready.
+     - minor
+     - The window is carried beside the phase path to the operand registers.
+     - Tile and top testbenches with every sample different from block to
+       block, bit-exact.
+   * - 8
+     - Latency was counted from the last base sample, and with all spare stages
+       used it came to 16 cycles from the first.
+     - minor
+     - Latency is counted from the first base sample with every cycle valid.
+       It is 10 cycles, against the limit of 15.
+     - Top testbench measures every symbol's latency and fails above 15.
+   * - 9
+     - The band-edge taps are read two cycles before the rows, so a commit
+       between the two reads gave one block old taps and new rows.
+     - minor
+     - A commit applies to one block, and each bank switches when that block
+       reaches it.
+     - Tile testbench commits in every cycle position relative to a block,
+       bit-exact on symbols and partial sums.
+   * - 10
+     - A dropped-sample counter under the compute reset would always read zero.
+     - minor
+     - The counter was removed. Samples during the compute reset are dropped.
+     - Top testbench run ``resets``: no symbol from samples presented during
+       rst_n.
+   * - 11
+     - A byte write to a coefficient row filled the row's other taps with
+       undefined data, because the shadow bank has no read path.
+     - minor
+     - A write narrower than a word gets ERROR and changes nothing.
+     - Top testbench run ``ahb``: byte and halfword writes to a row and a tap
+       expect ERROR and an unchanged row after commit.
+   * - 12
+     - The tile's flip-flop count was 4,300 in the plan, against about 4,900
+       with the detector stages and the carried window.
+     - minor
+     - The tile is planned at about 79 um, the die at about 370 um.
+     - First synthesis, cells and flops per unit in ``runs/``.
+   * - 13
+     - A register without a reset behind a clock gate that ORs in the reset
+       loads its D input in every reset cycle. A write held on the ``hclk``
+       side while the compute side samples it was overwritten by whatever was
+       on HADDR and HWDATA when hresetn fell.
+     - serious
+     - A register without a reset has a gate that opens only on its own load
+       enable, and load enables never contain a reset term. The held address,
+       write data and read data are loaded only when a transfer is taken or
+       performed.
+     - Top testbench run ``resets`` (each reset in every cycle of a write and a
+       read, checking that a write lands with exactly its own address and data
+       or not at all).
+   * - 14
+     - A commit while the stream was idle waited for the next block, so rows
+       written after it but before samples resumed were copied with it.
+     - serious
+     - The commit travels down the tile pipeline as its own token and switches
+       each bank at a fixed delay whether or not a block follows. Shadow writes
+       take the same path, and the tile clock runs until the row bank has
+       switched.
+     - Tile testbench commits while idle followed by writes; top testbench run
+       ``commit_idle``.
+   * - 15
+     - The X and Y detector sums were added directly. At half a symbol of skew
+       between the polarizations (17.9 ps at 28 GBd) the two tones cancel and
+       the loop loses its error signal.
+     - serious
+     - The hub averages the phase difference between the two sums and rotates
+       the Y sum onto the X sum by the nearest multiple of 22.5 degrees before
+       taking the error.
+     - Model loop study with half a symbol of skew, with and without the
+       rotation; top testbench run on the model's skew vectors.
