@@ -1,0 +1,10 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/common.mk
+include flow/tile.mk
+-include flow/top.mk
+
+.PHONY: all
+all: tile
