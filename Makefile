@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/common.mk
 include flow/tile.mk
 -include flow/top.mk
+include flow/ci.mk
 
 .PHONY: all
 all: tile

@@ -35,9 +35,10 @@ set results [get_ports {sym_* ted_*}]
 set_output_delay {*}$outside -max 500 $results
 set_output_delay {*}$outside -min 0 $results
 
-# scan, left free here so that the shift paths get hold repair
-set_input_delay {*}$outside -max 300 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# scan_en is held low in functional operation, and the shift mode times it at 10 ns
+set_case_analysis 0 [get_ports scan_en]
+
+# scan chain ports
 set_input_delay {*}$outside -max 450 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 500 [get_ports scan_out]

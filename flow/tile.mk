@@ -6,7 +6,7 @@ TILE_FUNC_SDC := constraints/$(TILE)_func.sdc
 TILE_SHIFT_SDC := constraints/$(TILE)_shift.sdc
 TILE_SIGNOFF := signoff/$(TILE).toml
 
-TILE_VT ?= RVT LVT
+TILE_VT ?= LVT RVT
 # slvt only for timing repair, at most 28% of the cells
 TILE_REPAIR_VT ?= SLVT
 TILE_TAG = $(call vt_tag,$(word 1,$(TILE_VT)))
