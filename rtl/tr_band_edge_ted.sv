@@ -10,7 +10,7 @@ module tr_band_edge_ted (
   input  logic            valid_t3,
   input  logic            valid_t4,
   input  logic [83:0]     window,
-  input  logic [3:0][4:0] angle,
+  input  logic [3:0][5:0] phase,
   output logic            ted_valid,
   output logic [39:0]     ted_sum
 );
@@ -97,6 +97,7 @@ module tr_band_edge_ted (
     logic [15:0]        rotation_next;
     logic signed [7:0]  cosine;
     logic signed [7:0]  sine;
+    logic [4:0]         angle;
 
     // four real products per tap and sample, shared by both filters
     assign real_real = dot(tap_real, sample_real[i +: 4]);
@@ -113,7 +114,9 @@ module tr_band_edge_ted (
       end
     end
 
-    assign rotation_next = rotation(angle[i]);
+    // table index, theta rounded to 32 steps
+    assign angle = phase[i][5:1] + 5'(phase[i][0]);
+    assign rotation_next = rotation(angle);
 
     // upper times conjugated lower, and the rotation for the interval
     always_ff @(posedge clk) begin

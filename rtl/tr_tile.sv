@@ -52,7 +52,7 @@ module tr_tile
 
   logic [3:0]                 carry_t2;
   logic [3:0][11:0]           distance_t2;
-  logic [3:0][4:0]            angle_t2;
+  logic [3:0][5:0]            phase_t2;
   logic [3:0]                 slot_valid_t3;
   logic [3:0][PHASE_BITS-1:0] row_t3;
   logic [2:0]                 shift_t3;
@@ -150,7 +150,7 @@ module tr_tile
     .tile_index (index_t1),
     .carry      (carry_t2),
     .distance   (distance_t2),
-    .angle      (angle_t2)
+    .phase      (phase_t2)
   );
 
   tr_slot_map u_slot_map (
@@ -211,7 +211,7 @@ module tr_tile
     .valid_t3     (valid_t3),
     .valid_t4     (valid_t4),
     .window       (window_t1),
-    .angle        (angle_t2),
+    .phase        (phase_t2),
     .ted_valid    (ted_valid),
     .ted_sum      (ted_sum)
   );
