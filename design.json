@@ -32,10 +32,28 @@
   ],
   "bench": {
     "top": "maupin_tr_tb",
-    "files": ["tb/maupin_tr_tb.sv"],
+    "files": [
+      "tb/maupin_tr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=lock_sps120 +seed=1",
+      "+test=idle +seed=2",
+      "+test=gaps +seed=3",
+      "+test=coefficients +seed=4",
+      "+test=compute_reset +seed=5",
+      "+test=fabric_reset +seed=6",
+      "+test=resets +seed=7",
+      "+test=registers +seed=8",
+      "+test=vectors +case=open_sps115,bounds_sps120 +seed=9",
+      "+test=vectors +case=lock_sps120,gaps_sps115 +seed=10",
+      "+test=vectors +case=skew_sps110 +seed=11",
+      "+test=vectors +case=tones +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/maupin_tr.py",

@@ -568,7 +568,8 @@ class Top:
                 spine = ((int(fifth["ted_r"][0].sum()), int(fifth["ted_i"][0].sum())),
                          (int(fifth["ted_r"][1].sum()), int(fifth["ted_i"][1].sum())))
 
-        # loop hub
+        # loop hub; the input stage below still sees this cycle's w
+        w_now = self.w
         next_g = sector(*self.dd)
         next_e = self.e
         next_er = self.er
@@ -625,12 +626,12 @@ class Top:
             ext_i = np.concatenate([self.history[0], data_i], axis=1)
             ext_q = np.concatenate([self.history[1], data_q], axis=1)
             arrays = self._bank_snapshot() if self.mode == "fast" else None
-            self.transport = (ext_i, ext_q, self.psi, self.w, arrays)
+            self.transport = (ext_i, ext_q, self.psi, w_now, arrays)
             if self.trace is not None:
                 self.trace["psi"].append(self.psi)
-                self.trace["w"].append(self.w)
+                self.trace["w"].append(w_now)
                 self.trace["cycle"].append(self.cycle)
-            self.psi = (self.psi + 32 * self.w) & PHASE_MASK
+            self.psi = (self.psi + 32 * w_now) & PHASE_MASK
             self.history = np.stack([data_i[:, 29:], data_q[:, 29:]])
             self.blocks_accepted = (self.blocks_accepted + 1) & 0xFFFFFFFF
         else:
