@@ -1,17 +1,23 @@
 # checks of every landing
 SIGNOFF_CI_OUT := build/signoff-ci
 
-.PHONY: ci ci-model ci-function-tile ci-function-top ci-xprop
+.PHONY: ci ci-model ci-function-tile ci-function-top ci-xprop ci-top-early
 
-ci: ci-model ci-function-tile ci-xprop check-tile
+ci: ci-model ci-function-tile ci-function-top ci-xprop check-tile ci-top-early
 	@echo "ci: all checks passed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 ci-function-tile:
-	signoff run signoff/tr_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)/tr_tile | tee $(SIGNOFF_CI_OUT)-tr_tile.log
-	@tail -1 $(SIGNOFF_CI_OUT)-tr_tile.log | grep -q "^SIGNOFF PARTIAL" || { echo "ci: tr_tile function checks failed"; exit 1; }
+	signoff run signoff/tr_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)/tr_tile
+
+ci-function-top:
+	signoff run signoff/maupin_tr.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)/maupin_tr
 
 ci-xprop:
 	tests/xprop/run.sh
+
+# the top's constraints on its synthesized netlist, with the tile by its RTL ports
+ci-top-early: top-synth
+	signoff run signoff/maupin_tr.toml --early $(TOP_BUILD)/1_synth.v -D tile_views=build/tr_tile/no_views --out $(SIGNOFF_CI_OUT)/maupin_tr.early

@@ -31,11 +31,12 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 }
 
 # rtl, hierarchy kept for the unit report
-read_slang --keep-hierarchy --top $top {*}$::env(SYNTH_RTL)
-blackbox tr_clock_gate
+# read_slang renames each instance's module, so black boxes are named to it here
+set boxes {--blackboxed-module tr_clock_gate}
 foreach module $blackboxes {
-  blackbox $module
+  lappend boxes --blackboxed-module $module
 }
+read_slang --keep-hierarchy {*}$boxes --top $top {*}$::env(SYNTH_RTL)
 hierarchy -check -top $top
 
 # coarse, with carry-save trees for the sums of products and sklansky prefix adders
@@ -110,7 +111,10 @@ puts $handle [format "%-36s %-20s %8d %8d %10.1f" total $top \
   [expr {[dict get $stat design num_cells] - [dict get $stat design num_submodules]}] $flops [dict get $stat design area]]
 close $handle
 
-# flat netlist
+# flat netlist, black boxes kept as instances
+foreach module $blackboxes {
+  setattr -mod -set keep_hierarchy 1 $module
+}
 flatten
 opt_clean -purge
 
@@ -130,10 +134,14 @@ setattr -unset flow_test_enable
 # ties and buffers
 setundef -zero
 hilomap -singleton -hicell {*}$::env(SYNTH_TIE_HIGH) -locell {*}$::env(SYNTH_TIE_LOW)
-splitnets -ports
 insbuf -buf {*}$::env(SYNTH_BUFFER)
 opt_clean -purge
 check -assert -mapped
+
+# the tile's generate index shows up as a parameter of each black box
+foreach module $blackboxes {
+  setparam -unset s t:$module
+}
 
 # reports and netlist
 tee -q -o [file join $reports synth_stat.rpt] stat {*}$liberty_args

@@ -1,0 +1,167 @@
+TOP := maupin_tr
+TOP_BUILD := build/$(TOP)
+TOP_DESIGN := design.json
+TOP_RTL = $(call design_field,$(TOP_DESIGN),files)
+TOP_FUNC_SDC := constraints/$(TOP)_func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
+TOP_SIGNOFF := signoff/$(TOP).toml
+TOP_BUMPS := signoff/$(TOP)_bumps.toml
+
+TOP_VT ?= RVT LVT
+TOP_TAG = $(call vt_tag,$(word 1,$(TOP_VT)))
+TOP_THREADS ?= 8
+
+# tile views
+TOP_MACRO := tr_tile
+TOP_ABSTRACT ?= build/$(TOP_MACRO)/abstract
+TOP_MACRO_LEF = $(TOP_ABSTRACT)/$(TOP_MACRO).lef
+top_macro_lib = $(TOP_ABSTRACT)/$(TOP_MACRO)_$(1).lib
+
+# synthesis
+TOP_SYNTH_SCRIPT ?= flow/synth.tcl
+TOP_PERIOD_PS := 941
+TOP_CLOCK_GATE_MIN ?= 4
+TOP_SYNTH_ENV = SYNTH_TOP SYNTH_RTL SYNTH_LIBERTY SYNTH_FLOP_VT SYNTH_DONT_USE SYNTH_PERIOD_PS \
+  SYNTH_ICG_CELL SYNTH_SCAN_ENABLE SYNTH_TIE_HIGH SYNTH_TIE_LOW SYNTH_BUFFER SYNTH_DRIVER \
+  SYNTH_LOAD_FF SYNTH_CLOCK_GATE_MIN SYNTH_NETLIST SYNTH_REPORTS SYNTH_WORK SYNTH_BLACKBOXES
+top-synth: private SYNTH_TOP = $(TOP)
+top-synth: private SYNTH_RTL = $(TOP_RTL)
+top-synth: private SYNTH_LIBERTY = $(call liberty,SS,$(TOP_VT))
+top-synth: private SYNTH_FLOP_VT = $(word 1,$(TOP_VT))
+top-synth: private SYNTH_DONT_USE = $(DONT_USE_CELLS)
+top-synth: private SYNTH_PERIOD_PS = $(TOP_PERIOD_PS)
+top-synth: private SYNTH_ICG_CELL = ICGx2_ASAP7_75t_$(TOP_TAG)
+top-synth: private SYNTH_SCAN_ENABLE = scan_en
+top-synth: private SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_$(TOP_TAG) H
+top-synth: private SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_$(TOP_TAG) L
+top-synth: private SYNTH_BUFFER = BUFx2_ASAP7_75t_$(TOP_TAG) A Y
+top-synth: private SYNTH_DRIVER = BUFx2_ASAP7_75t_R
+top-synth: private SYNTH_LOAD_FF = 3.898
+top-synth: private SYNTH_CLOCK_GATE_MIN = $(TOP_CLOCK_GATE_MIN)
+top-synth: private SYNTH_NETLIST = $(TOP_BUILD)/1_synth.v
+top-synth: private SYNTH_REPORTS = $(TOP_BUILD)/reports
+top-synth: private SYNTH_WORK = $(TOP_BUILD)/synth
+top-synth: private SYNTH_BLACKBOXES = $(TOP_MACRO)
+
+
+# floorplan, tile array, pins and grid
+TOP_CORE_MARGIN := 1.08
+TOP_CHANNEL := 10
+TOP_HALO := 2
+TOP_STRIP_MIN := 10
+TOP_STRIP_UTILIZATION := 0.3
+TOP_PIN_SIDE_LAYER := M4
+TOP_PIN_SOUTH_LAYER := M5
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MAX_ROUTING_LAYER := M7
+
+# flip-chip bumps of each supply, the two arrays offset by half the pitch, each fed over its pad
+TOP_BUMP_LAYER := M9
+TOP_BUMP_PITCH := 50
+TOP_BUMP_PAD := 16
+TOP_BUMP_FEED_OFFSETS := -6 -2 2 6
+
+# placement
+TOP_PLACE_DENSITY ?= 0.6
+TOP_PORT_REGISTER_INSET := 3
+TOP_SETUP_MARGIN_PS ?= 10
+TOP_REPAIR_PASSES ?= 500
+
+# settings that every openroad stage of the top reads
+TOP_FLOW_ENV = $(PLATFORM_ENV) FLOW_CELL_LEFS FLOW_LIB_SS FLOW_LIB_FF FLOW_LIB_TT FLOW_CORNERS FLOW_SDC FLOW_TOP \
+  FLOW_TAG FLOW_MACRO FLOW_CORE_MARGIN FLOW_CHANNEL FLOW_HALO FLOW_STRIP_MIN FLOW_STRIP_UTILIZATION \
+  FLOW_PIN_SIDE_LAYER FLOW_PIN_SOUTH_LAYER FLOW_MIN_ROUTING_LAYER FLOW_MAX_ROUTING_LAYER \
+  FLOW_PLACE_DENSITY FLOW_PORT_REGISTER_INSET FLOW_SETUP_MARGIN_PS FLOW_REPAIR_PASSES FLOW_REPORTS
+TOP_BUMP_ENV = FLOW_TOP FLOW_BUMP_LAYER FLOW_BUMP_PITCH FLOW_BUMP_PAD FLOW_BUMP_FEED_OFFSETS FLOW_BUMPS
+top-% check-top: private FLOW_TOP = $(TOP)
+top-% check-top: private FLOW_TAG = $(TOP_TAG)
+top-% check-top: private FLOW_MACRO = $(TOP_MACRO)
+top-% check-top: private FLOW_CELL_LEFS = $(call cell_lefs,$(TOP_VT)) $(TOP_MACRO_LEF)
+top-% check-top: private FLOW_LIB_SS = $(call liberty,SS,$(TOP_VT)) $(call top_macro_lib,SS)
+top-% check-top: private FLOW_LIB_FF = $(call liberty,FF,$(TOP_VT)) $(call top_macro_lib,FF)
+top-% check-top: private FLOW_LIB_TT = $(call liberty,TT,$(TOP_VT)) $(call top_macro_lib,TT)
+top-% check-top: private FLOW_CORNERS = SS FF
+top-% check-top: private FLOW_SDC = $(TOP_FUNC_SDC)
+top-% check-top: private FLOW_CORE_MARGIN = $(TOP_CORE_MARGIN)
+top-% check-top: private FLOW_CHANNEL = $(TOP_CHANNEL)
+top-% check-top: private FLOW_HALO = $(TOP_HALO)
+top-% check-top: private FLOW_STRIP_MIN = $(TOP_STRIP_MIN)
+top-% check-top: private FLOW_STRIP_UTILIZATION = $(TOP_STRIP_UTILIZATION)
+top-% check-top: private FLOW_PIN_SIDE_LAYER = $(TOP_PIN_SIDE_LAYER)
+top-% check-top: private FLOW_PIN_SOUTH_LAYER = $(TOP_PIN_SOUTH_LAYER)
+top-% check-top: private FLOW_MIN_ROUTING_LAYER = $(TOP_MIN_ROUTING_LAYER)
+top-% check-top: private FLOW_MAX_ROUTING_LAYER = $(TOP_MAX_ROUTING_LAYER)
+top-% check-top: private FLOW_PLACE_DENSITY = $(TOP_PLACE_DENSITY)
+top-% check-top: private FLOW_PORT_REGISTER_INSET = $(TOP_PORT_REGISTER_INSET)
+top-% check-top: private FLOW_SETUP_MARGIN_PS = $(TOP_SETUP_MARGIN_PS)
+top-% check-top: private FLOW_REPAIR_PASSES = $(TOP_REPAIR_PASSES)
+top-% check-top: private FLOW_REPORTS = $(TOP_BUILD)/reports
+top-% check-top: private FLOW_BUMP_LAYER = $(TOP_BUMP_LAYER)
+top-% check-top: private FLOW_BUMP_PITCH = $(TOP_BUMP_PITCH)
+top-% check-top: private FLOW_BUMP_PAD = $(TOP_BUMP_PAD)
+top-% check-top: private FLOW_BUMP_FEED_OFFSETS = $(TOP_BUMP_FEED_OFFSETS)
+top-% check-top: private FLOW_BUMPS = $(TOP_BUILD)/2_4_bumps.toml
+
+TOP_VIEWS = $(TOP_MACRO_LEF) $(foreach corner,SS FF TT,$(call top_macro_lib,$(corner)))
+TOP_COMMON = flow/open.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(TOP_VIEWS)
+top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
+
+.PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place
+
+top: top-place
+
+top-synth:
+	$(STAGE) $(TOP) 1_synth "$(TOP_BUILD)/1_synth.v" \
+	  "$(TOP_DESIGN) $(TOP_RTL) $(TOP_SYNTH_SCRIPT) flow/techmap_clock_gate.v" \
+	  $(call stage_env,$(TOP_SYNTH_ENV)) $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.yosys.log -c $(TOP_SYNTH_SCRIPT)
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP) 2_1_floorplan "$(TOP_BUILD)/2_1_floorplan.odb" \
+	  "$(TOP_BUILD)/1_synth.v $(TOP_BUILD)/reports/synth_units.rpt flow/top/floorplan.tcl $(TOP_COMMON)" \
+	  $(call top_openroad,$(STAGE_THREADS),flow/top/floorplan.tcl)
+
+top-pins: top-floorplan
+	$(STAGE) $(TOP) 2_2_pins "$(TOP_BUILD)/2_2_pins.odb" \
+	  "$(TOP_BUILD)/2_1_floorplan.odb flow/top/pins.tcl $(TOP_COMMON)" \
+	  $(call top_openroad,$(STAGE_THREADS),flow/top/pins.tcl)
+
+top-pdn: top-pins
+	$(STAGE) $(TOP) 2_3_pdn "$(TOP_BUILD)/2_3_pdn.odb" \
+	  "$(TOP_BUILD)/2_2_pins.odb flow/top/pdn.tcl $(TOP_COMMON)" \
+	  $(call top_openroad,$(STAGE_THREADS),flow/top/pdn.tcl)
+
+top-global-place: top-pdn
+	$(STAGE) $(TOP) 3_1_global_place "$(TOP_BUILD)/3_1_global_place.odb" \
+	  "$(TOP_BUILD)/2_3_pdn.odb flow/top/global_place.tcl $(TOP_COMMON)" \
+	  $(call top_openroad,$(TOP_THREADS),flow/top/global_place.tcl)
+
+top-place: top-global-place
+	$(STAGE) $(TOP) 3_2_place "$(TOP_BUILD)/3_2_place.odb $(TOP_BUILD)/3_2_place.def" \
+	  "$(TOP_BUILD)/3_1_global_place.odb flow/top/place.tcl $(TOP_COMMON)" \
+	  $(call top_openroad,$(TOP_THREADS),flow/top/place.tcl)
+
+# feed points, written from the grid and committed beside the configuration
+top-bumps: top-pdn
+	$(STAGE) $(TOP) 2_4_bumps "$(TOP_BUILD)/2_4_bumps.toml" \
+	  "$(TOP_BUILD)/2_3_pdn.odb flow/top/bumps.tcl" \
+	  $(call stage_env,$(TOP_BUMP_ENV)) $(OPENROAD) -exit -no_init flow/top/bumps.tcl
+
+top-bumps-update: top-bumps
+	cp $(TOP_BUILD)/2_4_bumps.toml $(TOP_BUMPS)
+
+# checks for CI: constraints and connections of the placed top, committed feed points, early sign-off
+TOP_CHECKED ?= $(TOP_BUILD)/3_2_place.odb
+.PHONY: check-top signoff-top-early
+check-top: top-place top-bumps
+	set -o pipefail; $(call top_openroad,$(STAGE_THREADS),flow/top/check.tcl) 2>&1 | tee $(TOP_BUILD)/logs/check.log
+	cmp $(TOP_BUILD)/2_4_bumps.toml $(TOP_BUMPS)
+	$(MAKE) --no-print-directory signoff-top-early TOP_CHECKED=$(TOP_CHECKED)
+
+signoff-top-early:
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_CHECKED) -D tile_views=$(TOP_ABSTRACT)
+
+# placement picture for runs/
+.PHONY: top-image
+top-image: top-place
+	$(PYTHON) flow/top/image.py --def $(TOP_BUILD)/3_2_place.def --lef $(TECH_LEF) $(call cell_lefs,$(TOP_VT)) $(TOP_MACRO_LEF) \
+	  --macro $(TOP_MACRO) --png $(TOP_BUILD)/3_2_place.png
