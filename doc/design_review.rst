@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second review of the plan added cases 13
-to 15. Each row gives the failing case as found, its severity, the fix that the
+to 15, and the model study, the first synthesis and the first placements found
+cases 16 to 19 in the design as built. Each row gives the failing case as found, its severity, the fix that the
 specification now contains, and the test or run that covers it.
 
 .. list-table::
@@ -25,15 +26,15 @@ specification now contains, and the test or run that covers it.
      - The samples are delayed in the top so that a block's window and its own
        psi and w load into the tile in the same cycle, from the same valid, at
        the same depth for all tiles.
-     - Top testbench run ``gaps`` (single empty cycles and long gaps, bit-exact);
-       model loop study across gaps (no symbol slip).
+     - Top testbench runs ``gaps`` and ``vectors`` (case ``gaps_sps115``),
+       bit-exact; model loop study across gaps (no symbol slip).
    * - 2
      - A two-stage synchronizer on hresetn cleared a NONSEQ write in the first
        cycle after release while HREADYOUT read 1, so the master saw OKAY for a
        lost write.
      - serious
      - hresetn is the fabric domain's synchronous reset with an input delay.
-     - Top testbench run ``resets``: a write and a read in the first cycle after
+     - Top testbench run ``fabric_reset``: transfers in the first cycle after
        hresetn ends, at the minimum length.
    * - 3
      - Banks behind their own clock gates saw no edge during reset, so psi and
@@ -50,8 +51,9 @@ specification now contains, and the test or run that covers it.
      - Only the request and acknowledge flops are reset. The held address,
        write data and read data are not, and the specification states the
        outcome of each reset in each phase of a transfer.
-     - Top testbench run ``resets``: each reset, alone and together, in every
-       cycle of a write and of a read between the clocks.
+     - Top testbench runs ``compute_reset``, ``fabric_reset`` and ``resets``:
+       each reset alone in mid-traffic and while idle, both together, and each
+       swept over every cycle of a register write, a row write and a read.
    * - 5
      - With both rails on one interleaved 50 um bump array each rail had a bump
        every 71 um, and the top's static drop exceeded its 1.5% share.
@@ -94,15 +96,15 @@ specification now contains, and the test or run that covers it.
      - A dropped-sample counter under the compute reset would always read zero.
      - minor
      - The counter was removed. Samples during the compute reset are dropped.
-     - Top testbench run ``resets``: no symbol from samples presented during
-       rst_n.
+     - Top testbench run ``compute_reset``: samples presented throughout the
+       reset give no symbol.
    * - 11
      - A byte write to a coefficient row filled the row's other taps with
        undefined data, because the shadow bank has no read path.
      - minor
      - A write narrower than a word gets ERROR and changes nothing.
-     - Top testbench run ``ahb``: byte and halfword writes to a row and a tap
-       expect ERROR and an unchanged row after commit.
+     - Top testbench run ``registers``: narrow writes at any address expect
+       ERROR, and the rows are checked unchanged after the next commit.
    * - 12
      - The tile's flip-flop count was 4,300 in the plan, against about 4,900
        with the detector stages and the carried window.
@@ -119,9 +121,10 @@ specification now contains, and the test or run that covers it.
        enable, and load enables never contain a reset term. The held address,
        write data and read data are loaded only when a transfer is taken or
        performed.
-     - Top testbench run ``resets`` (each reset in every cycle of a write and a
-       read, checking that a write lands with exactly its own address and data
-       or not at all).
+     - Top testbench run ``resets`` (each reset swept over every cycle of a
+       register write, a row write and a read, checking that a write lands with
+       exactly its own address and data or not at all). The sweep does not
+       cover tap writes or commits yet.
    * - 14
      - A commit while the stream was idle waited for the next block, so rows
        written after it but before samples resumed were copied with it.
@@ -130,8 +133,9 @@ specification now contains, and the test or run that covers it.
        each bank at a fixed delay whether or not a block follows. Shadow writes
        take the same path, and the tile clock runs until the row bank has
        switched.
-     - Tile testbench commits while idle followed by writes; top testbench run
-       ``commit_idle``.
+     - Tile testbench run ``config`` (writes right after a commit while idle);
+       top testbench run ``coefficients`` (a commit while idle, then the next
+       set written before samples resume).
    * - 15
      - The X and Y detector sums were added directly. At half a symbol of skew
        between the polarizations (17.9 ps at 28 GBd) the two tones cancel and
@@ -141,4 +145,39 @@ specification now contains, and the test or run that covers it.
        the Y sum onto the X sum by the nearest multiple of 22.5 degrees before
        taking the error.
      - Model loop study with half a symbol of skew, with and without the
-       rotation; top testbench run on the model's skew vectors.
+       rotation (``runs/model_lock.rst``); top testbench run ``vectors`` on the
+       model's ``skew_sps110`` case.
+   * - 16
+     - The alignment inputs were ``sx >>> 11``. At the working signal level the
+       spine sums stay within a few thousand, so ``dd`` sat at a few LSB, the
+       sector stuck at 10 to 12 and the loop locked 0.19 symbol late with
+       34.5% EVM at 1.15 samples per symbol.
+     - serious
+     - The inputs are ``sat12(sx >>> 4)``. The loop then locks within 0.001
+       symbol at 13.1% EVM.
+     - Model loop study, runs ``sps115_shift11`` against ``sps115_all``
+       (``runs/model_lock.rst``); top testbench run ``vectors``.
+   * - 17
+     - LOCKED counted updates with ``|e|`` under a threshold. A drifting loop
+       read LOCKED in 96% of updates and a locked one in 94%, because the error
+       of a locked loop is as noisy.
+     - minor
+     - LOCKED compares a leaky average of the rotated sum's real part with
+       ``LOCK_THRESH``, readable as ``LOCK_LEVEL``.
+     - Model loop study drift runs; ``test_lock_level_separates_lock_from_drift``
+       in the model tests.
+   * - 18
+     - The tile synthesized to 60,302 cells at 32 phases against the plan's
+       25,000. The band-edge detector alone is 32,300 cells.
+     - minor
+     - ``PHASES`` is 16, the lowest value allowed, which saves 5,800 cells and
+       moves EVM by 0.2 points. The rest of the difference is open.
+     - ``runs/first_synthesis.rst``.
+   * - 19
+     - In the hub, the spine B sum to ``dd`` and ``dd`` through the sector
+       search to the rotation table are single cycles. Placed at SS they miss
+       941 ps by more than 1 ns.
+     - serious
+     - None yet. The fix is more pipelining in the hub, which moves the loop
+       delay and the cycle in which ``dd`` and ``g`` act.
+     - Top placement (``runs/README.rst``); open.
