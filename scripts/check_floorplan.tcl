@@ -76,7 +76,11 @@ result [expr {[llength $high] == 0}] "no grid or pin shape above M5 [lrange $hig
 
 # pins by edge, layer and order
 proc pin_place {name} {
-  set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  # bus bits keep plain brackets, bits of a split bus are escaped
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
   if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
     return {}
   }
