@@ -603,6 +603,12 @@ edge (M4) in slot order, and ``phs_*``, ``cfg_*``, ``ted_*``, ``tile_index``,
 the middle. The coefficient banks sit between the phase adder under the north
 edge and the multipliers towards the east.
 
+The size follows from the synthesized cell area. At 16 phases the tile maps to
+6,840 um2 with its scan flops. At 58% that needs about 11,800 um2 of core, and
+the floorplan makes it a square of 110.4 um with the tap cells and whole rows,
+inside a die of 112.6 um. Each edge has room for far more pins than it takes (85 on the west,
+68 on the east and 154 on the north edge, at pitches of 1.3, 1.6 and 0.7 um).
+
 The top is square. Sixteen tiles form four rows of four, tile ``j`` in row
 ``j / 4`` and column ``j mod 4`` counted from the south-west. Rows 1 and 3 are
 mirrored about the x axis, so rows 0 and 1 face spine A with their north edges
@@ -611,6 +617,10 @@ within the limit of 12 um, and hold only wires, repeaters and clock buffers. A
 west strip holds the input stage, an east strip the output stage, and a south
 strip the register block, the AHB-Lite slave and the clock and reset entry.
 Signals route to M7, and M8 and M9 carry power only.
+
+Four tiles of 112.6 um and three channels of 10 um take 480.4 um in each
+direction. The strips and spines, sized for the top's own cells at 30% use and
+at least 10 um wide, add about 23 um, so the die is about 503 um a side.
 
 Tile port budgets
 -----------------

@@ -4,7 +4,7 @@ SIGNOFF_CI_OUT := build/signoff-ci
 .PHONY: ci ci-model ci-function-tile ci-function-top ci-xprop ci-top-early
 
 ci: ci-model ci-function-tile ci-function-top ci-xprop check-tile ci-top-early
-	@echo "ci: all checks passed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
