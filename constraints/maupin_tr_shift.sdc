@@ -4,6 +4,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock trees
+# Every pin of both trees is held to the 60 ps that sign-off allows at the register clock pins, at every corner, so
+# that the slow corner's tree slew does not add to its insertion delay and skew.
+set_max_transition -clock_path 60 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

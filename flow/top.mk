@@ -77,14 +77,20 @@ TOP_CLOCK_LAYER := M6
 TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(TOP_TAG)
 TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_$(TOP_TAG)
 TOP_CLOCK_BUFFER_DISTANCE := 80
+# Repeater runs of 75 to 88 um reached 66 to 72 ps of slew at SS, against the constraints' 60 ps.
+TOP_CLOCK_REPEATER_DISTANCE := 55
 TOP_CTS_BUFFERS = $(foreach size,4 8 12f,BUFx$(size)_ASAP7_75t_$(TOP_TAG))
 TOP_CLOCK_GATE_FANOUT := 32
 TOP_HOLD_MARGIN_PS ?= 10
+# clock drivers resized in the ECO above this slew at SS, 5 ps inside the constraints' limit for the rerouted wires
+TOP_CLOCK_SLEW_PS := 55
 
 # routing, signals and clocks up to M7, M8 and M9 left to the grid
 TOP_CLOCK_MIN_ROUTING_LAYER := M6
 # nets longer than this run on the clock trees' layers (um)
-TOP_LONG_NET_LENGTH := 150
+# M2 and M3 reach the specification's 45 ps of wire delay at 103 and 127 um, and routed nets ran to 1.6 times their
+# pins' span (213 um for 133 um at 399 ps of slew), so nets that span more than 60 um go up.
+TOP_LONG_NET_LENGTH := 60
 TOP_LAYER_ADJUSTMENT := 0.25
 TOP_ANTENNA_ITERATIONS := 5
 TOP_ROUTE_ITERATIONS ?= 64
@@ -140,9 +146,11 @@ top-%: private FLOW_CLOCK_LAYER = $(TOP_CLOCK_LAYER)
 top-%: private FLOW_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
 top-%: private FLOW_CLOCK_DELAY_BUFFER = $(TOP_CLOCK_DELAY_BUFFER)
 top-%: private FLOW_CLOCK_BUFFER_DISTANCE = $(TOP_CLOCK_BUFFER_DISTANCE)
+top-%: private FLOW_CLOCK_REPEATER_DISTANCE = $(TOP_CLOCK_REPEATER_DISTANCE)
 top-%: private FLOW_CTS_BUFFERS = $(TOP_CTS_BUFFERS)
 top-%: private FLOW_CLOCK_GATE_FANOUT = $(TOP_CLOCK_GATE_FANOUT)
 top-%: private FLOW_HOLD_MARGIN_PS = $(TOP_HOLD_MARGIN_PS)
+top-%: private FLOW_CLOCK_SLEW_PS = $(TOP_CLOCK_SLEW_PS)
 top-%: private FLOW_CLOCK_MIN_ROUTING_LAYER = $(TOP_CLOCK_MIN_ROUTING_LAYER)
 top-%: private FLOW_LONG_NET_LENGTH = $(TOP_LONG_NET_LENGTH)
 top-%: private FLOW_LAYER_ADJUSTMENT = $(TOP_LAYER_ADJUSTMENT)
@@ -192,13 +200,13 @@ top-place: top-global-place
 	  $(call top_openroad,$(TOP_THREADS),flow/top/place.tcl)
 
 # settings of each back-end stage besides those of every stage
-TOP_CTS_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_BUFFER_DISTANCE FLOW_CTS_BUFFERS \
-  FLOW_CLOCK_GATE_FANOUT FLOW_HOLD_MARGIN_PS
+TOP_CTS_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_BUFFER_DISTANCE \
+  FLOW_CLOCK_REPEATER_DISTANCE FLOW_CTS_BUFFERS FLOW_CLOCK_GATE_FANOUT FLOW_HOLD_MARGIN_PS
 TOP_ROUTE_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_MIN_ROUTING_LAYER FLOW_LAYER_ADJUSTMENT FLOW_ANTENNA_ITERATIONS FLOW_HOLD_MARGIN_PS \
   FLOW_LONG_NET_LENGTH FLOW_CLOCK_DELAY_BUFFER
 TOP_DETAIL_ROUTE_ENV := $(TOP_ROUTE_ENV) FLOW_ROUTE_ITERATIONS
 TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE
-TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE
+TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_CLOCK_SLEW_PS
 top_stage_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(1)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(2)
 
 top-cts: top-place
@@ -208,7 +216,7 @@ top-cts: top-place
 
 top-global-route: top-cts
 	$(STAGE) $(TOP) 5_1_global_route "$(TOP_BUILD)/5_1_global_route.odb" \
-	  "$(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/clock.tcl $(TOP_COMMON)" \
+	  "$(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/long_nets.tcl flow/top/clock.tcl $(TOP_COMMON)" \
 	  $(call top_stage_openroad,$(TOP_ROUTE_ENV),flow/top/global_route.tcl)
 
 top-route: top-global-route
@@ -218,14 +226,17 @@ top-route: top-global-route
 
 # the ECO extracts and reports in sessions of their own, since extraction drops the router's patches from memory
 top_eco_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) $(2) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(1)
+# two rounds, the second on the wires that the first routed, since the first repairs its own new nets on estimates
 top-eco: top-route
 	$(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt" \
 	  "$(TOP_BUILD)/5_2_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_report.tcl flow/top/clock.tcl \
-	  $(TOP_COMMON) $(TOP_RCX_RULES)" \
+	  flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
 	  bash -c "$(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_2_route FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_start.spef) \
-	  && $(call top_eco_openroad,flow/top/eco.tcl) \
+	  && $(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_2_route FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_start.spef FLOW_ECO_TO=5_3_eco_1) \
+	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco_1 FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef) \
+	  && $(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_3_eco_1 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_1.spef FLOW_ECO_TO=5_3_eco) \
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco.spef) \
-	  && $(call top_eco_openroad,flow/top/eco_report.tcl,FLOW_CORNERS='SS TT FF')"
+	  && $(call top_eco_openroad,flow/top/eco_report.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_ROUNDS='5_3_eco_1 5_3_eco')"
 
 top-final: top-eco
 	$(STAGE) $(TOP) 6_final "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef" \

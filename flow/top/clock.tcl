@@ -193,6 +193,50 @@ proc balance_taps {} {
   return [list $added $removed $tap_lines]
 }
 
+# clock drivers whose sinks see more than the given slew at any corner loaded, each taken one size up until it
+# meets it or has no larger size, and left to the legalizer; returns the count and the report lines
+proc size_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12f x16f x24} ICG {x2 x3 x4 x5 x6p67DC x8DC}}
+  set resized 0
+  set lines [list [format "%-40s %-24s %-24s %9s %9s" net from to before after]]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "NULL" || $sinks eq ""} continue
+    set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+    if {$slew <= $limit} continue
+    set first [[$driver getMaster] getName]
+    if {![regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_(.*)$} $first -> family size suffix]} continue
+    set before $slew
+    set ladder [dict get $sizes $family]
+    set untouchable [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    for {set step [expr {[lsearch -exact $ladder $size] + 1}]} {$step > 0 && $step < [llength $ladder] && $slew > $limit} {incr step} {
+      set master [$db findMaster $family[lindex $ladder $step]_$suffix]
+      if {$master eq "NULL"} continue
+      $driver swapMaster $master
+      set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+    }
+    $driver setDoNotTouch $untouchable
+    if {[[$driver getMaster] getName] ne $first} {
+      $driver setPlacementStatus PLACED
+      incr resized
+    }
+    lappend lines [format "%-40s %-24s %-24s %9.1f %9.1f" [$net getName] $first [[$driver getMaster] getName] $before $slew]
+  }
+  return [list $resized $lines]
+}
+
 # supplies, with the delay buffers released for the moment, since global_connect skips cells not to be touched
 # Supplies are left alone inside balance_taps: a connection there leaves the supply nets' parasitics invalid, and
 # the resizer then stops with EST-0104.

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 set spacing [expr {round($::env(FLOW_CLOCK_BUFFER_DISTANCE) * $micron)}]
+set repeater_spacing [expr {round($::env(FLOW_CLOCK_REPEATER_DISTANCE) * $micron)}]
 foreach setting {FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER} {
   if {[$db findMaster $::env($setting)] eq "NULL"} {
     utl::error FLW 70 "$setting names $::env($setting), which no library holds"
@@ -48,6 +49,13 @@ if {[llength $gates] != 16} {
   utl::error FLW 73 "found [llength $gates] tile clock gates, expected 16"
 }
 set source_net [[[lindex $gates 0] findITerm CLK] getNet]
+
+# tile gates at four times the drive
+# An ICGx2 drove the tile's clock pin with a slew of 83 ps at SS, against the 60 ps that the constraints allow.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$::env(FLOW_TAG)]
+foreach gate $gates {
+  $gate swapMaster $gate_master
+}
 foreach gate $gates {
   if {[[$gate findITerm CLK] getNet] ne $source_net} {
     utl::error FLW 74 "[$gate getName] is not clocked from [$source_net getName] like the other tile gates"
@@ -160,14 +168,14 @@ proc clock_buffer {name master_name x y input} {
   return $output
 }
 
-# repeaters evenly along the vertical then horizontal path, so that no wire is longer than the buffer distance
+# repeaters evenly along the vertical then horizontal path, so that no wire is longer than the repeater distance
 proc clock_run {name input from to} {
   lassign $from x1 y1
   lassign $to x2 y2
   set rise [expr {abs($y2 - $y1)}]
   set length [expr {$rise + abs($x2 - $x1)}]
   lappend ::tree_runs [list $name [expr {$length / double($::micron)}]]
-  set count [expr {max(0, int(ceil($length / double($::spacing))) - 1)}]
+  set count [expr {max(0, int(ceil($length / double($::repeater_spacing))) - 1)}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
     set distance [expr {$length * $index / ($count + 1)}]
@@ -346,7 +354,12 @@ for {set group 0} {$group < int(ceil([dict size $tap_sinks] / double($group_size
 }
 set index 0
 dict for {key members} $tap_sinks {
-  set point [centroid $members]
+  # The run ends where the tap buffer finds room: a centroid over a tile put the buffer in the nearest free row, up
+  # to 120 um from the last repeater, with a slew of 118 ps at SS.
+  lassign [centroid $members] x y
+  set width [[$db findMaster $buffer] getWidth]
+  lassign [free_spot $x $y $width] x y
+  set point [list [expr {$x + $width / 2}] [expr {$y + [[$db findMaster $buffer] getHeight] / 2}]]
   set start [clock_buffer htree_tap_${index}_start $buffer {*}$root [lindex $group_nets [expr {$index / $group_size}]]]
   set net [clock_run htree_tap_$index $start $root $point]
   set tap_net [clock_buffer htree_tap_$index $buffer {*}$point $net]
@@ -371,7 +384,16 @@ foreach clock [all_clocks] {
     if {$net eq $source_net} {
       set tree_clock [get_full_name $clock]
     } else {
-      lappend clock_nets [$net getName]
+      # an entry buffer at the port, since the port's driver reached the tree 70 um in with a slew of 146 ps at SS
+      set sinks [$net getITerms]
+      set box [[lindex [[$block findBTerm [get_full_name $source]] getBPins] 0] getBBox]
+      set entry_net [clock_buffer [get_full_name $clock]_entry $buffer [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $entry_net
+      }
+      lappend clock_nets [$entry_net getName]
       lappend other_clocks [get_full_name $clock]
     }
   }
@@ -394,9 +416,10 @@ sta::worst_slack_cmd max
 # The leaf trees get no double-spacing rule, which the global router dropped on nets where the rule found no room
 # (GRT-0273), as in the tile.
 # Clusters are held to 30 um across and long tree wires buffered: a tree buffer of the first full-size run drove
-# registers 100 um apart, with a slew of 220 ps at the far one.
+# registers 100 um apart, with a slew of 220 ps at the far one. A leaf of 30 registers on a BUFx8 reached 100 ps
+# at SS, so clusters hold at most 16.
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $::env(FLOW_CTS_BUFFERS) -root_buf $buffer -sink_clustering_enable \
-  -sink_clustering_max_diameter 30 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # the leaf trees legalized before their delay is measured
@@ -453,6 +476,8 @@ proc worst {gaps} {
 
 # a delay buffer at the given point between the net and the buffer that it drives
 proc add_delay {head net point} {
+  # the tree builder's wire repair may have put a buffer ahead of the head since the run was built
+  set net [[$head findITerm A] getNet]
   set name htree_delay_[incr ::delays]
   set output [clock_buffer $name $::env(FLOW_CLOCK_DELAY_BUFFER) {*}$point $net]
   [$head findITerm A] disconnect

@@ -1,19 +1,20 @@
-# ECO on the routed database: tap delays, slew, setup and hold repaired on the parasitics that extract.tcl took from
-# 5_2_route, and only the nets that changed routed again
+# ECO on a routed database: clock drivers, tap delays, slew, setup and hold repaired on the parasitics that
+# extract.tcl took from it, and only the nets that changed routed again
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/top/clock.tcl
-flow_open 5_2_route
+source flow/top/long_nets.tcl
+flow_open $::env(FLOW_ECO_FROM)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(FLOW_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(FLOW_CLOCK_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(FLOW_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER) $::env(FLOW_LAYER_ADJUSTMENT)
 if {![grt::have_routes]} {
-  utl::error FLW 100 "5_2_route.odb holds no global routes"
+  utl::error FLW 100 "$::env(FLOW_ECO_FROM).odb holds no global routes"
 }
 foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $::build/5_3_eco_start.spef
+  read_spef -corner $corner $::env(FLOW_ECO_SPEF)
 }
 
 proc figures {} {
@@ -31,8 +32,8 @@ proc figures {} {
 
 set start [figures]
 puts "before the ECO\n[join $start \n]"
-report_checks -scenes SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_start_setup_SS.rpt
-report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $reports/5_3_eco_start_hold_FF.rpt
+report_checks -scenes SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/$::env(FLOW_ECO_TO)_start_setup_SS.rpt
+report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $reports/$::env(FLOW_ECO_TO)_start_hold_FF.rpt
 
 # every change from here on is followed by the incremental global route
 global_route -start_incremental
@@ -53,7 +54,10 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
-# tap delays
+# clock drivers, then tap delays
+lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized clock_lines
+puts "clock drivers resized $resized"
+
 # The clock tree stage matched each tap's registers to the tiles' on estimated wires, and the routed tap runs missed
 # that by -42 to +45 ps on the first full-size run, so the taps are balanced again on the extracted wires.
 lassign [balance_taps] added removed tap_lines
@@ -112,9 +116,11 @@ foreach net [$block getNets] {
 }
 puts "cells new, moved or resized: [dict size $moved], nets to route again: $rerouted"
 
+set long_nets [mark_long_nets $::env(FLOW_LONG_NET_LENGTH)]
 utl::teeStringBegin
 global_route -end_incremental -verbose
 set text [utl::teeStringEnd]
+restore_long_nets $long_nets
 set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $text]
 if {$totals eq ""} {
   utl::error FLW 101 "the incremental global route printed no usage table with a total overflow"
@@ -132,7 +138,7 @@ proc route_violations {text} {
   }
   return [lindex $counts end]
 }
-set route_arguments [list -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
+set route_arguments [list -output_drc $reports/$::env(FLOW_ECO_TO)_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
   -save_guide_updates -verbose 1]
 utl::teeStringBegin
 detailed_route {*}$route_arguments
@@ -143,18 +149,23 @@ for {set round 0} {$round < $::env(FLOW_ANTENNA_ITERATIONS)} {incr round} {
   detailed_route {*}$route_arguments
   set violations [route_violations [utl::teeStringEnd]]
 }
-set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
+set antennas [check_antennas -report_file $reports/$::env(FLOW_ECO_TO)_antennas.rpt]
 if {![design_is_routed]} {
   utl::error FLW 104 "some nets are not routed after the ECO"
 }
 
 connect_supplies_with_tree
 flow_check_supplies
-set handle [open $reports/5_3_eco_changes.rpt w]
+set handle [open $reports/$::env(FLOW_ECO_TO)_changes.rpt w]
+puts $handle "round from $::env(FLOW_ECO_FROM) to $::env(FLOW_ECO_TO)"
 puts $handle "before"
 puts $handle [join $start \n]
 puts $handle "after the repair, changed nets on estimated wires"
 puts $handle [join $repaired \n]
+puts $handle ""
+puts $handle "clock drivers resized above $::env(FLOW_CLOCK_SLEW_PS) ps at $::env(FLOW_CORNERS)"
+puts $handle [join $clock_lines \n]
+puts $handle "clock drivers resized $resized"
 puts $handle ""
 puts $handle "tap delays, the tiles' registers less the tap's registers before the change (ps)"
 puts $handle [format "%-16s %9s %7s %s %9s" tap registers buffers \
@@ -169,11 +180,11 @@ puts $handle [format "drc          %d" $violations]
 puts $handle [format "antennas     %d" $antennas]
 close $handle
 if {$violations > 0} {
-  flow_save 5_3_eco_failed
-  utl::error FLW 105 "the ECO's detailed routing left $violations violations, see $reports/5_3_eco_drc.rpt"
+  flow_save $::env(FLOW_ECO_TO)_failed
+  utl::error FLW 105 "the ECO's detailed routing left $violations violations, see $reports/$::env(FLOW_ECO_TO)_drc.rpt"
 }
 if {$antennas > 0} {
-  flow_save 5_3_eco_failed
-  utl::error FLW 106 "$antennas nets break the antenna rules after the ECO, see $reports/5_3_eco_antennas.rpt"
+  flow_save $::env(FLOW_ECO_TO)_failed
+  utl::error FLW 106 "$antennas nets break the antenna rules after the ECO, see $reports/$::env(FLOW_ECO_TO)_antennas.rpt"
 }
-flow_save 5_3_eco
+flow_save $::env(FLOW_ECO_TO)

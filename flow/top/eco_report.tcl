@@ -17,11 +17,13 @@ foreach scene $::env(FLOW_CORNERS) {
 lappend lines [format "slew pins    %d" [sta::max_slew_violation_count]]
 lappend lines [format "cap pins     %d" [sta::max_capacitance_violation_count]]
 
-set handle [open $reports/5_3_eco_changes.rpt]
-set changes [read $handle]
-close $handle
 set handle [open $reports/5_3_eco_summary.rpt w]
-puts $handle [string trimright $changes]
+foreach round $::env(FLOW_ECO_ROUNDS) {
+  set changes [open $reports/${round}_changes.rpt]
+  puts $handle [string trimright [read $changes]]
+  puts $handle ""
+  close $changes
+}
 puts $handle ""
 puts $handle "after, extracted"
 puts $handle [join $lines \n]

@@ -49,10 +49,12 @@ proc stage_figure {stage name} {
   set handle [open $::reports/${stage}_summary.rpt]
   set text [read $handle]
   close $handle
-  if {![regexp -line "^$name\\s+(\\d+)\\s*\$" $text -> value]} {
+  # the last of them, from the last round of a stage that runs several
+  set values [regexp -all -inline -line "^$name\\s+(\\d+)\\s*\$" $text]
+  if {$values eq ""} {
     utl::error FLW 90 "${stage}_summary.rpt gives no $name"
   }
-  return $value
+  return [lindex $values end]
 }
 
 proc slack {scene side} {

@@ -25,44 +25,17 @@ proc route_overflow {text} {
 }
 
 # long nets on M6 and M7
-# The router takes a layer range for clock nets only, so nets longer than a tile pitch are marked as clock nets for
-# the routing and restored after it. Sample nets routed on M2 across tile column 0 broke the slew limit at 526 ps.
-set block [ord::get_db_block]
-set long_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2} continue
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-    - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$length > $::env(FLOW_LONG_NET_LENGTH)} {
-    $net setSigType CLOCK
-    lappend long_nets $net
-  }
-}
+# Sample nets routed on M2 across tile column 0 broke the slew limit at 526 ps, so nets longer than the
+# specification's limit are routed with the clock trees, here and again where repair has cut them into pieces.
+source flow/top/long_nets.tcl
+set long_nets [mark_long_nets $::env(FLOW_LONG_NET_LENGTH)]
 puts "nets routed on $::env(FLOW_CLOCK_MIN_ROUTING_LAYER) to $::env(FLOW_MAX_ROUTING_LAYER): [llength $long_nets]"
 
 # the router stops on overflow by itself, since congestion is not allowed
 utl::teeStringBegin
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
-foreach net $long_nets {
-  $net setSigType SIGNAL
-}
+restore_long_nets $long_nets
 
 # repair on the routed wires, rerouting only what changed
 # repair_design with a maximum wire length of 150 um ran for 30 minutes on one thread without finishing a pass, so
@@ -74,9 +47,12 @@ repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN_PS) -max_passes $::e
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES) -allow_setup_violations
 detailed_placement
+set long_nets [mark_long_nets $::env(FLOW_LONG_NET_LENGTH)]
+puts "nets on $::env(FLOW_CLOCK_MIN_ROUTING_LAYER) to $::env(FLOW_MAX_ROUTING_LAYER) after repair: [llength $long_nets]"
 utl::teeStringBegin
 global_route -end_incremental -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
+restore_long_nets $long_nets
 check_placement -verbose
 estimate_parasitics -global_routing
 
