@@ -167,7 +167,10 @@ buffers carries it north to the centre of the die, and from there along the
 spines to the sixteen tile clock gates and, through eight group buffers, to the
 tap runs of the top's own registers. Delay buffers at each tap bring the mean
 clock arrival of the top's registers to that of the tiles' registers. ``hclk``
-enters among the AHB-Lite pins and clocks only the south strip.
+enters among the AHB-Lite pins through a buffer beside its pin and clocks only
+the south strip. The constraints hold every pin of both trees to a slew of
+60 ps (``set_max_transition -clock_path``), so the trees carry a repeater every
+55 um and each tile's clock gate is an ``ICGx4``.
 
 The timing models give the clock insertion delay from each clock port to the
 registers as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.

@@ -904,12 +904,15 @@ The classes of long top nets and their plan:
      - 480
      - M6 and M7, repeaters in the channels
 
-Every net whose pins span more than 150 um is routed on M6 and M7 with the clock
-trees. Repeaters should stand at most 150 um apart, the M4 length above, so
-that a shorter net that the router puts on M4 or M5 also stays within the
-slew limit. The layout inserts repeaters by slew repair on the global route's
-parasitics, which does not hold that spacing by itself. The routed length of
-each class by layer is recorded with each layout run.
+Every net whose pins span more than 60 um is routed on M6 and M7 with the clock
+trees, both at the first global route and wherever timing and slew repair cut
+a net into repeated pieces. The limit follows from the M2 and M3 lengths above
+(103 and 127 um) and from the router's detours, which made a net up to 1.6
+times as long as its pins' span. Repeaters should stand at most 150 um apart,
+the M4 length above, so that a shorter net that the router puts on M4 or M5
+also stays within the slew limit. The layout inserts repeaters by slew repair
+on the global route's parasitics, which does not hold that spacing by itself.
+The routed length of each class by layer is recorded with each layout run.
 
 Tile port budgets
 -----------------

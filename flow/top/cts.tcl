@@ -168,23 +168,60 @@ proc clock_buffer {name master_name x y input} {
   return $output
 }
 
-# repeaters evenly along the vertical then horizontal path, so that no wire is longer than the repeater distance
+# points a given distance along an L path from one point to another, upright first or level first
+proc run_point {from to upright_first distance} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set first [expr {$upright_first ? abs($y2 - $y1) : abs($x2 - $x1)}]
+  set x_step [expr {$x2 > $x1 ? 1 : -1}]
+  set y_step [expr {$y2 > $y1 ? 1 : -1}]
+  if {$upright_first} {
+    if {$distance <= $first} {
+      return [list $x1 [expr {$y1 + $y_step * $distance}]]
+    }
+    return [list [expr {$x1 + $x_step * ($distance - $first)}] $y2]
+  }
+  if {$distance <= $first} {
+    return [list [expr {$x1 + $x_step * $distance}] $y1]
+  }
+  return [list $x2 [expr {$y1 + $y_step * ($distance - $first)}]]
+}
+
+proc over_tile {point} {
+  lassign $point x y
+  foreach tile $::tiles {
+    set box [$tile getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# repeaters evenly along an L path, so that no wire is longer than the repeater distance
+# Of the two L paths the one with fewer repeaters over a tile is taken: a repeater that falls on a tile goes to the
+# nearest free row, and runs drawn upright first across tile rows left wires of up to 173 um with 111 ps of slew.
 proc clock_run {name input from to} {
   lassign $from x1 y1
   lassign $to x2 y2
-  set rise [expr {abs($y2 - $y1)}]
-  set length [expr {$rise + abs($x2 - $x1)}]
+  set length [expr {abs($y2 - $y1) + abs($x2 - $x1)}]
   lappend ::tree_runs [list $name [expr {$length / double($::micron)}]]
   set count [expr {max(0, int(ceil($length / double($::repeater_spacing))) - 1)}]
+  set best_order 1
+  set best_misses -1
+  foreach order {1 0} {
+    set misses 0
+    for {set index 1} {$index <= $count} {incr index} {
+      incr misses [over_tile [run_point $from $to $order [expr {$length * $index / ($count + 1)}]]]
+    }
+    if {$best_misses < 0 || $misses < $best_misses} {
+      set best_order $order
+      set best_misses $misses
+    }
+  }
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {$length * $index / ($count + 1)}]
-    if {$distance <= $rise} {
-      set point [list $x1 [expr {$y1 + ($y2 > $y1 ? $distance : -$distance)}]]
-    } else {
-      set along [expr {$distance - $rise}]
-      set point [list [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y2]
-    }
+    set point [run_point $from $to $best_order [expr {$length * $index / ($count + 1)}]]
     set net [clock_buffer ${name}_repeat_$index $::env(FLOW_CLOCK_BUFFER) {*}$point $net]
   }
   return $net
