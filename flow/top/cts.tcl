@@ -187,20 +187,17 @@ proc run_point {from to upright_first distance} {
   return [list $x2 [expr {$y1 + $y_step * ($distance - $first)}]]
 }
 
-proc over_tile {point} {
+# whether a buffer meant for a point would land far from it, over a tile or its halo where no row runs
+proc off_row {point} {
   lassign $point x y
-  foreach tile $::tiles {
-    set box [$tile getBBox]
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
+  lassign [free_spot $x $y 0] spot_x spot_y
+  return [expr {abs($spot_x - $x) + abs($spot_y - $y) > $::repeater_spacing / 4}]
 }
 
 # repeaters evenly along an L path, so that no wire is longer than the repeater distance
-# Of the two L paths the one with fewer repeaters over a tile is taken: a repeater that falls on a tile goes to the
-# nearest free row, and runs drawn upright first across tile rows left wires of up to 173 um with 111 ps of slew.
+# Of the two L paths the one with fewer repeaters off the rows is taken: a repeater that falls on a tile or its halo
+# goes to the nearest free row, and runs drawn upright first across tile rows left wires of up to 173 um with
+# 111 ps of slew.
 proc clock_run {name input from to} {
   lassign $from x1 y1
   lassign $to x2 y2
@@ -212,7 +209,7 @@ proc clock_run {name input from to} {
   foreach order {1 0} {
     set misses 0
     for {set index 1} {$index <= $count} {incr index} {
-      incr misses [over_tile [run_point $from $to $order [expr {$length * $index / ($count + 1)}]]]
+      incr misses [off_row [run_point $from $to $order [expr {$length * $index / ($count + 1)}]]]
     }
     if {$best_misses < 0 || $misses < $best_misses} {
       set best_order $order
