@@ -63,6 +63,12 @@ puts "clock drivers resized $resized"
 lassign [balance_taps] added removed tap_lines
 puts "tap delay buffers added $added, removed $removed"
 
+# useful skew at clock gates whose registers capture the worst setup paths
+# The loop hub's product registers missed setup by 38.8 ps at SS with their launch 113 ps later than their capture,
+# about 45 ps of it the derates on two separate tap runs, which no data-path repair can make up.
+lassign [delay_capture_gates $::env(FLOW_SETUP_MARGIN_PS)] skewed skew_lines
+puts "skew delay buffers added $skewed"
+
 # repair
 # Margins stay as in the earlier stages, since changed nets are timed on estimated wires until they are routed.
 repair_design -slew_margin 10 -cap_margin 10
@@ -173,6 +179,10 @@ puts $handle [format "%-16s %9s %7s %s %9s" tap registers buffers \
 puts $handle [join $tap_lines \n]
 puts $handle ""
 puts $handle "tap delay buffers added $added, removed $removed"
+puts $handle ""
+puts $handle "clock gates delayed for the setup of their registers (ps, delay buffers)"
+puts $handle [join $skew_lines \n]
+puts $handle "skew delay buffers added $skewed"
 puts $handle "cells new, moved or resized [dict size $moved]"
 puts $handle "nets routed again $rerouted"
 puts $handle [format "overflow     %d" $overflow]
