@@ -230,7 +230,7 @@ top_eco_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) $(2) $(OPENR
 top-eco: top-route
 	$(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt" \
 	  "$(TOP_BUILD)/5_2_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_report.tcl flow/top/clock.tcl \
-	  flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
+	  flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
 	  bash -c "$(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_2_route FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_start.spef) \
 	  && $(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_2_route FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_start.spef FLOW_ECO_TO=5_3_eco_1) \
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco_1 FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef) \

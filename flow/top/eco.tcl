@@ -4,6 +4,7 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/top/clock.tcl
+source flow/top/eco_clock.tcl
 source flow/top/long_nets.tcl
 flow_open $::env(FLOW_ECO_FROM)
 set_propagated_clock [all_clocks]
