@@ -145,16 +145,45 @@ proc route_violations {text} {
   }
   return [lindex $counts end]
 }
+
+# The router stopped with DRT-1231 on a kept pin whose access a new neighbour had taken, so the wires of that
+# cell's nets are taken off as well and the routing is started again.
+proc route_changed {arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return [route_violations $text]
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 108 "the router named $pin, whose cell the database does not hold"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "wires of [$inst getName] taken off after DRT-1231"
+    }
+  }
+  utl::error FLW 109 "the detailed router stopped on pins without access $attempt times"
+}
+
 set route_arguments [list -output_drc $reports/$::env(FLOW_ECO_TO)_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
   -save_guide_updates -verbose 1]
-utl::teeStringBegin
-detailed_route {*}$route_arguments
-set violations [route_violations [utl::teeStringEnd]]
+set violations [route_changed $route_arguments]
 for {set round 0} {$round < $::env(FLOW_ANTENNA_ITERATIONS)} {incr round} {
   if {![repair_antennas]} break
-  utl::teeStringBegin
-  detailed_route {*}$route_arguments
-  set violations [route_violations [utl::teeStringEnd]]
+  set violations [route_changed $route_arguments]
 }
 set antennas [check_antennas -report_file $reports/$::env(FLOW_ECO_TO)_antennas.rpt]
 if {![design_is_routed]} {
