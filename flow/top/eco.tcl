@@ -162,7 +162,12 @@ proc route_changed {arguments} {
       error $message
     }
     foreach {line pin} $pins {
-      set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+      # the database keeps the escapes of bus brackets in names, as the router prints them
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
       if {$inst eq "NULL"} {
         utl::error FLW 108 "the router named $pin, whose cell the database does not hold"
       }
