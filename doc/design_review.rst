@@ -70,7 +70,11 @@ specification now contains, and the test or run that covers it.
        M5 between the nearest strap and the pins' middle (13.2 mV); a grid
        with M8 matched to the tile rows and M6/M7 feeders reads 1.37% and
        1.45% in a reproduction of the analysis but breaks a via rule of the
-       deck, so it is not built (``runs/top_closure.rst``).
+       deck, so it is not built (``runs/top_closure.rst``). A version that
+       passes the deck reads 1.33% and 1.38% there, but takes 27% of the M6
+       and 18% of the M7 tracks over the tiles, and global route with it left
+       setup at -92.5 ps against -52.2 ps, so the miss stays open after three
+       grids.
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.

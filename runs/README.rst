@@ -285,6 +285,28 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,600
      - 89fc5cc
      - ``top_closure.rst``, ``own_checks.rst``, ``signoff.rst``
+   * - top, trees to 60 ps, long nets from 60 um, ECO in two rounds
+     - ``maupin_tr``
+     - ECO round 2 (detailed route running)
+     - -56.0 at global route; -38.0 after round 2's repair (estimate)
+     - -0.79 at global route
+     - +9.4 at global route; +10.0 after round 2's repair (estimate)
+     - 0
+     - 0 at detailed route
+     - not read
+     - 27c4a37
+     - ``top_closure.rst``
+   * - top, third grid (M6/M7 feeders)
+     - ``maupin_tr``
+     - global route, stopped at the stage's time limit in hold repair
+     - -92.5 after setup repair
+     - -3.50 after setup repair
+     - not read
+     - 0
+     - not run
+     - not read
+     - 6fdb05d with the grid of ``top_closure.rst``
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

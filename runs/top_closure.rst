@@ -423,3 +423,164 @@ The flow added 24,572 logic cells to the 23,709 of the synthesized netlist:
 8,378 hold buffers, 14,507 repeaters and repair buffers and 1,687 clock
 buffers (``scripts/added_cells.py`` on the final netlist), besides 197,536
 fill, tap and end cells.
+
+Second closure run
+==================
+
+The analyses below read the closure run's layout (``5_3_eco.odb`` with its
+extracted parasitics) in OpenROAD sessions of three threads, one corner a
+session.
+
+Loop hub setup. The launch register ``u_loop_hub.rotate_cos[1]_reg`` is
+clocked at 824.4 ps late at SS and the capture register
+``u_loop_hub.imag_cosine[30]_reg`` at 711.0 ps early. Both hang on about
+480 ps of tree below ``htree_top`` that they do not share (two tap runs, each
+with eight delay buffers), so the 5% derates alone part them by about 45 ps,
+and the launch leaf (``clkbuf_leaf_5_htree_tap_33_net``, a ``BUFx8`` with 30
+registers and 45.6 fF) took 67.1 ps with 100.0 ps of slew at SS where its
+sibling leaves took about 40. The same leaf is the clock-pin slew miss at TT
+(79.0 ps on ``u_loop_hub.lock_level[31]_reg`` and 29 other pins).
+
+Clock tree slew. 56 clock nets exceeded 60 ps at SS: the sixteen tile gates
+(``ICGx2`` into the tile's clock pin, 83 ps), 37 tap-run wires (66 to 121 ps),
+the two leaves above and ``hclk`` from its port (146.1 ps at
+``clkbuf_0_hclk/A``, 70 um of wire behind the constraints' driving cell).
+The worst tap runs ended 141 to 194 um before their tap buffer: the runs were
+drawn upright first, so a repeater that fell on a tile went to the nearest
+free row, and the tree builder's wire repair then put a ``BUFx12f`` into the
+long piece, which the delay insertion that followed disconnected again
+(``wire29557``, ``wire29561`` and ``wire29562`` drove nothing).
+
+Slew pins. Of the 22 pins, the nets that the routes put low were either
+rerouted by the incremental global route without the long-net marking, which
+applied to the first route only (``net21317``, 214 um on M4 behind a
+``BUFx2``; ``net37398``, 121 um on M2 into ``win_data[1]``), or pieces of
+121 um that routed 213 um on M3 and M4 (``wire29150/A``, 399.3 ps).
+
+Hold. The ECO met +10.0 ps at FF on estimated wires for its new hold buffers
+and read -11.4 ps once they were routed and extracted, on tile 15's
+``sym_data`` into the output stage.
+
+Fixes in the flow. The constraints of both modes now state the tree's slew
+limit (``set_max_transition -clock_path 60``), the 60 ps that sign-off allows
+at the register clock pins, applied to every tree pin at every corner. The
+clock-tree stage puts a repeater every 55 um (runs of 75 to 88 um had reached
+66 to 72 ps at SS), swaps the sixteen tile gates to ``ICGx4`` (45.5 ps at SS
+in a trial on the routed database), gives ``hclk`` an entry buffer beside its
+pin, holds leaf clusters to 16 registers, ends each tap run where the tap
+buffer finds room, and draws each run as the L path whose repeaters land on
+rows. Every net whose pins span more than 60 um is marked for M6 and M7 at the
+first global route and again before each incremental reroute, at global route
+and in the ECO. The ECO runs two rounds, the second on the wires that the first
+routed and extracted; each resizes clock drivers whose sinks see more than
+55 ps at SS, balances the taps, delays clock gates whose registers capture
+setup misses as far as the paths those registers launch allow (useful skew),
+and repairs.
+
+Failed attempts on the way, each stopped and restarted from the stage that
+changed:
+
+* The first clock-tree stage with these settings left 9 tree nets over 60 ps
+  (estimate on M6): runs drawn upright first along the tiles' north halo
+  found no rows, so their repeaters went up to 120 um off the path, and two
+  tap runs kept 171 to 173 um before the tap (110 ps). Choosing the L path by
+  counting repeaters over a tile box did not see the halo; the stage now asks
+  the row search itself how far each repeater would land. The estimate then
+  showed two nets over 60 ps, both leaves, which the ECO resizes.
+* The ECO's second round stopped in detailed routing with DRT-1231 on
+  ``u_loop_hub.sx_real[14]_reg/SE``, a kept pin. The round now takes off the
+  wires of such a cell's nets and routes again; its first version looked the
+  cell up without the name's escapes, found nothing and stopped with
+  FLW-0108.
+
+The run. ``make top`` with the flow of ``27c4a37`` (RTL of ``e6187ca``), from
+the floorplan on since the constraints changed, with eight threads:
+
+.. list-table:: Stage results (setup at SS, hold at FF, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Other
+     - Time
+   * - clock tree
+     - -15.9
+     - -45.5
+     - tile clock pins 469.9 to 471.4 ps at SS, taps -11.8 to +17.8 ps from
+       the tiles' registers, skew across both levels 86.3 ps (estimate); two
+       tree nets over 60 ps at SS (estimate on M6), both leaves
+     - 16 min
+   * - global route with repair
+     - -56.0
+     - +9.4
+     - overflow 0; 6,892 nets on M6 and M7 at the first route and 6,957 at
+       the reroute after repair; 149 slew misses, 131 buffers; 3,533 and 648
+       hold buffers
+     - 63 min
+   * - detailed route
+     -
+     -
+     - no violation at the end
+     - 32 min
+   * - ECO round 1, before (extracted)
+     - -54.8
+     - -33.4
+     - 82 slew pins; 6 clock drivers resized, 6 skew delay buffers
+     -
+   * - ECO round 1, after repair (changed nets estimated)
+     - -24.9
+     - +10.0
+     - 20 slew pins; 1,062 cells changed, 2,100 nets rerouted
+     -
+   * - ECO round 2, before (extracted)
+     - -48.8
+     - -26.2
+     - 8 slew pins; 2 clock drivers resized, 4 skew delay buffers
+     -
+   * - ECO round 2, after repair (changed nets estimated)
+     - -38.0
+     - +10.0
+     - 6 slew pins; 615 cells changed, 1,287 nets rerouted
+     -
+
+Each round's repair met hold on estimated wires and read 26 to 33 ps short at
+FF once the changed nets were routed and extracted, mostly scan paths into
+registers whose clock gates the round had delayed (``u_loop_hub.sy_imag`` into
+``u_spine_a.sum``), and setup came back from -24.9 to -48.8 ps. The second
+round's detailed route was still running when this record was written (it had
+stopped once on DRT-1231 and gone on after the cell's wires were taken off):
+its extracted figures, the final stage, sign-off and the own checks of this
+layout are not in this record.
+
+
+Static drop, third grid
+-----------------------
+
+The second grid of the earlier record (M6 pairs at the tiles' pin middle fed by
+M7 straps through 7 x 7 V6 arrays) broke V6.M7.AUX.2, because the deck wants
+every V6 cut to share an edge with its M7 strap and those arrays sat 16 nm
+inside 0.544 um straps. The third grid keeps the M6 pair over each tile row's
+pin middle, draws the M7 feeders 0.288 um wide every 7.2 um with one column of
+bar cuts as wide as the strap, takes M9 to the deck's widest (2 um) every
+6.25 um with a VSS strap on every VSS bump (1,200 VSS and 968 VDD feed points),
+sets the M8 pitch to 5.288 um (1/26 of the tile rows' step) so that an M8 strap
+of each rail passes 1.32 um from every tile's pin middle, and allows eight cuts
+a layer in the M5-to-M8 stacks. In the reproduction of sign-off's analysis on
+the closure run's database it read 1.33% on VDD (at ``g_tile[9]``) and 1.38% on
+VSS (at the top's own rows by ``htree_top_group_0``). The deck on a window with
+every kind of new via array found no V6, M6, M7, V8 or M9 marker, and only the
+V5.M6.AUX.2 and V7.M8.AUX.2 classes that every stack of the present grid
+already shows and that sign-off lists among a stock block's.
+
+Over a tile the grid's metal touches 27% of the M6 tracks (9.5% today) and 18%
+of the M7 tracks (4.8%), the layers that carry the clock trees and every net
+longer than 60 um. A run of the flow of ``6fdb05d`` with it (``make top-global-route`` in a
+separate build folder, six threads, from the grid stage on) routed the first
+global route without overflow but moved wiring down (M2 demand 305,729 against
+239,080, M6 561,575 against 692,451). Repair at global route then found 425
+slew misses against 149 and ended setup repair at -92.5 ps against -52.2 ps in
+the run without it, and hold repair had not finished when the stage reached
+its 90-minute limit (exit 124).
+The grid is therefore not in the flow: the drop it saves is paid for in the
+timing of the long nets, whose only free layers over the tiles are M6 and M7.
