@@ -287,7 +287,7 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - ``top_closure.rst``, ``own_checks.rst``, ``signoff.rst``
    * - top, trees to 60 ps, long nets from 60 um, ECO in two rounds
      - ``maupin_tr``
-     - ECO round 2 (detailed route running)
+     - ECO round 2, stopped with 609 routing violations after a DRT-1231 restart
      - -56.0 at global route; -38.0 after round 2's repair (estimate)
      - -0.79 at global route
      - +9.4 at global route; +10.0 after round 2's repair (estimate)

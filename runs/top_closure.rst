@@ -548,10 +548,16 @@ Each round's repair met hold on estimated wires and read 26 to 33 ps short at
 FF once the changed nets were routed and extracted, mostly scan paths into
 registers whose clock gates the round had delayed (``u_loop_hub.sy_imag`` into
 ``u_spine_a.sum``), and setup came back from -24.9 to -48.8 ps. The second
-round's detailed route was still running when this record was written (it had
-stopped once on DRT-1231 and gone on after the cell's wires were taken off):
-its extracted figures, the final stage, sign-off and the own checks of this
-layout are not in this record.
+round's detailed route stopped once on DRT-1231 at ``u_loop_hub.sx_real[14]_reg/SE``;
+the round took that cell's wires off and started the router again in the
+same session, which then ended its 64 iterations with 609 violations spread
+over the die (359 shorts, 187 end-of-line keep-outs, mostly on M2 to M4), and
+the stage stopped with FLW-0105 and saved ``5_3_eco_failed``. The first
+round, whose router ran once, had routed clean. Starting the router again
+after it has stopped inside a session is the likely cause and is not yet
+proven; the next attempt takes the wires of cells next to the round's new
+and moved cells off before routing, so that the router runs once. This run
+has therefore no final stage, sign-off or own checks.
 
 
 Static drop, third grid
