@@ -165,7 +165,7 @@ TOP_COMMON = flow/open.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(TOP_VIEWS)
 top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-final top-gds
+  top-cts top-global-route top-route top-eco-1 top-eco top-final top-gds
 
 top: top-gds
 
@@ -224,17 +224,30 @@ top-route: top-global-route
 	  "$(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl $(TOP_COMMON)" \
 	  $(call top_stage_openroad,$(TOP_DETAIL_ROUTE_ENV),flow/top/route.tcl)
 
-# the ECO extracts and reports in sessions of their own, since extraction drops the router's patches from memory
+# the ECO extracts, routes and reports in sessions of their own, since extraction drops the router's patches from
+# memory and a router started again in the session where it stopped kept that run's violations
 top_eco_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) $(2) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(1)
-# two rounds, the second on the wires that the first routed, since the first repairs its own new nets on estimates
-top-eco: top-route
-	$(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt" \
-	  "$(TOP_BUILD)/5_2_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_report.tcl flow/top/clock.tcl \
-	  flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
+# at most this many routing sessions a round, each after a stop on a pin without access (DRT-1231)
+TOP_ECO_ROUTE_SESSIONS ?= 4
+top_eco_route = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_ECO_TO=$(1) flow/retry.sh $(TOP_ECO_ROUTE_SESSIONS) \
+  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/eco_route.tcl
+TOP_ECO_INPUTS = flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl \
+  flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)
+# two rounds, each a stage, the second on the wires that the first routed, since the first repairs its own new nets
+# on estimates
+top-eco-1: top-route
+	$(STAGE) $(TOP) 5_3_eco_1 "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef" \
+	  "$(TOP_BUILD)/5_2_route.odb $(TOP_ECO_INPUTS)" \
 	  bash -c "$(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_2_route FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_start.spef) \
 	  && $(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_2_route FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_start.spef FLOW_ECO_TO=5_3_eco_1) \
-	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco_1 FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef) \
-	  && $(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_3_eco_1 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_1.spef FLOW_ECO_TO=5_3_eco) \
+	  && $(call top_eco_route,5_3_eco_1) \
+	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco_1 FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef)"
+
+top-eco: top-eco-1
+	$(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt" \
+	  "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef flow/top/eco_report.tcl $(TOP_ECO_INPUTS)" \
+	  bash -c "$(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_3_eco_1 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_1.spef FLOW_ECO_TO=5_3_eco) \
+	  && $(call top_eco_route,5_3_eco) \
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco.spef) \
 	  && $(call top_eco_openroad,flow/top/eco_report.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_ROUNDS='5_3_eco_1 5_3_eco')"
 

@@ -7,6 +7,8 @@ source flow/top/clock.tcl
 source flow/top/eco_clock.tcl
 source flow/top/long_nets.tcl
 flow_open $::env(FLOW_ECO_FROM)
+# a routing session that stopped on a pin without access left this for the next one; this round starts afresh
+file delete -force $::build/$::env(FLOW_ECO_TO)_retry.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(FLOW_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(FLOW_CLOCK_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER)
@@ -137,66 +139,7 @@ if {$overflow > 0} {
   utl::error FLW 102 "the incremental global route left an overflow of $overflow"
 }
 
-# detailed routing of the changed nets beside the kept wires
-proc route_violations {text} {
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
-  if {$counts eq ""} {
-    utl::error FLW 103 "the detailed router printed no violation count"
-  }
-  return [lindex $counts end]
-}
-
-# The router stopped with DRT-1231 on a kept pin whose access a new neighbour had taken, so the wires of that
-# cell's nets are taken off as well and the routing is started again.
-proc route_changed {arguments} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return [route_violations $text]
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$pins eq ""} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      # the database keeps the escapes of bus brackets in names, as the router prints them
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 108 "the router named $pin, whose cell the database does not hold"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "wires of [$inst getName] taken off after DRT-1231"
-    }
-  }
-  utl::error FLW 109 "the detailed router stopped on pins without access $attempt times"
-}
-
-set route_arguments [list -output_drc $reports/$::env(FLOW_ECO_TO)_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
-  -save_guide_updates -verbose 1]
-set violations [route_changed $route_arguments]
-for {set round 0} {$round < $::env(FLOW_ANTENNA_ITERATIONS)} {incr round} {
-  if {![repair_antennas]} break
-  set violations [route_changed $route_arguments]
-}
-set antennas [check_antennas -report_file $reports/$::env(FLOW_ECO_TO)_antennas.rpt]
-if {![design_is_routed]} {
-  utl::error FLW 104 "some nets are not routed after the ECO"
-}
-
-connect_supplies_with_tree
-flow_check_supplies
+# the report's figures so far; the routing session adds its violation and antenna counts
 set handle [open $reports/$::env(FLOW_ECO_TO)_changes.rpt w]
 puts $handle "round from $::env(FLOW_ECO_FROM) to $::env(FLOW_ECO_TO)"
 puts $handle "before"
@@ -221,15 +164,8 @@ puts $handle "skew delay buffers added $skewed"
 puts $handle "cells new, moved or resized [dict size $moved]"
 puts $handle "nets routed again $rerouted"
 puts $handle [format "overflow     %d" $overflow]
-puts $handle [format "drc          %d" $violations]
-puts $handle [format "antennas     %d" $antennas]
 close $handle
-if {$violations > 0} {
-  flow_save $::env(FLOW_ECO_TO)_failed
-  utl::error FLW 105 "the ECO's detailed routing left $violations violations, see $reports/$::env(FLOW_ECO_TO)_drc.rpt"
-}
-if {$antennas > 0} {
-  flow_save $::env(FLOW_ECO_TO)_failed
-  utl::error FLW 106 "$antennas nets break the antenna rules after the ECO, see $reports/$::env(FLOW_ECO_TO)_antennas.rpt"
-}
-flow_save $::env(FLOW_ECO_TO)
+
+# Detailed routing runs in a session of its own (eco_route.tcl): a router that stopped on a pin without access
+# and was started again in the same session kept the stopped run's 609 violations through 60 iterations.
+flow_save $::env(FLOW_ECO_TO)_global_route
