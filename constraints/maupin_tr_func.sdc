@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # that the slow corner's tree slew does not add to its insertion delay and skew.
 set_max_transition -clock_path 60 [all_clocks]
 
+# data pins
+# The tile's timing model carries no pin limits, so the top's nets into the tiles were held to nothing: on the
+# layout of fec5ce1, 336 tile input pins read over 320 ps at SS (worst 1.26 ns). Every pin gets the library's
+# 320 ps, the tiles' pins included.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -237,13 +237,14 @@ proc size_clock_drivers {limit} {
   return [list $resized $lines]
 }
 
-# supplies, with the delay buffers released for the moment, since global_connect skips cells not to be touched
+# supplies, with the cells not to be touched (tree buffers, their delay buffers and split copies) released for the
+# moment, since global_connect skips them
 # Supplies are left alone inside balance_taps: a connection there leaves the supply nets' parasitics invalid, and
 # the resizer then stops with EST-0104.
 proc connect_supplies_with_tree {} {
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match htree_delay_* [$inst getName]] && [$inst isDoNotTouch]} {
+    if {[$inst isDoNotTouch]} {
       $inst setDoNotTouch 0
       lappend buffers $inst
     }

@@ -60,6 +60,8 @@ foreach net [$block getNets] {
 # clock drivers, then tap delays
 lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized clock_lines
 puts "clock drivers resized $resized"
+lassign [split_clock_nets $::env(FLOW_CLOCK_SLEW_PS)] split split_lines
+puts "clock nets split $split"
 
 # The clock tree stage matched each tap's registers to the tiles' on estimated wires, and the routed tap runs missed
 # that by -42 to +45 ps on the first full-size run, so the taps are balanced again on the extracted wires.
@@ -150,6 +152,10 @@ puts $handle ""
 puts $handle "clock drivers resized above $::env(FLOW_CLOCK_SLEW_PS) ps at $::env(FLOW_CORNERS)"
 puts $handle [join $clock_lines \n]
 puts $handle "clock drivers resized $resized"
+puts $handle ""
+puts $handle "clock nets split, still above $::env(FLOW_CLOCK_SLEW_PS) ps with their largest driver (um, ps)"
+puts $handle [join $split_lines \n]
+puts $handle "clock nets split $split"
 puts $handle ""
 puts $handle "tap delays, the tiles' registers less the tap's registers before the change (ps)"
 puts $handle [format "%-16s %9s %7s %s %9s" tap registers buffers \
