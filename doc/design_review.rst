@@ -74,7 +74,7 @@ specification now contains, and the test or run that covers it.
        passes the deck reads 1.33% and 1.38% there, but takes 27% of the M6
        and 18% of the M7 tracks over the tiles, and global route with it left
        setup at -92.5 ps against -52.2 ps, so the miss stays open after three
-       grids.
+       grids. The layout of ``fec5ce1`` reads the same 2.63% and 3.74%.
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -93,7 +93,9 @@ specification now contains, and the test or run that covers it.
        M7 and the taps balanced again in the ECO stage on the extracted wires
        (``runs/top_closure.rst``, flow of ``89fc5cc``): 115.5 ps at SS, a
        miss, 87.9 ps at FF and 91.1 ps at TT; port skew at the top's port
-       registers passes sign-off.
+       registers passes sign-off. On the layout of ``fec5ce1``: 160.9 ps at SS (a tile 11 detector
+       register at 727.0 ps, a spine A sum register at 887.9 ps) and
+       116.5 ps at TT, misses, and 90.2 ps at FF.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.

@@ -12,11 +12,12 @@ AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
 The block is not signed off. The tile passed sign-off on its layout of commit
-``4319473``. The top layout of commit ``1f1ffab`` (RTL of ``e6187ca``, flow of
-``0df2541``) is routed to GDS with no overflow and no router DRC, and passes
-sign-off's comparison with the RTL, its crossing check, DRC, routing and LVS.
-What it misses is listed in section Open items. Every figure in these notes is
-of these two layouts unless it names another run.
+``4319473``. The top layout of commit ``fec5ce1`` (RTL of ``e6187ca``) is
+routed to GDS with no overflow and no router DRC, and passes sign-off's
+comparison with the RTL, its crossing check, DRC, routing and LVS; the views
+of ``make handoff`` were last written from it. What it misses is listed in
+section Open items. A figure in these notes is of these two layouts unless it
+names another run.
 
 Hand-off views
 ==============
@@ -419,7 +420,7 @@ the sum to 2%.
      - 1.5%
      - 2.63% (18.4 mV, tile 9)
      - 3.74% (26.2 mV, tile 12)
-     - top sign-off at ``1f1ffab``
+     - top sign-off of the ``fec5ce1`` layout
    * - tile, pins to cells
      - 0.5%
      - 0.21% (1.44 mV)
@@ -427,7 +428,7 @@ the sum to 2%.
      - tile sign-off, layout of ``4319473``
    * - both levels
      - 2%
-     - 2.84%
+     - 2.83%
      - 3.94%
      - sum of the two rows above
 
@@ -470,15 +471,16 @@ Power
      - Power
      - Source
    * - full load
-     - 510.5 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.2 mW in the
+     - 510.7 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.4 mW in the
        top's own cells
-     - sign-off's power check at ``1f1ffab`` on the top testbench's workload
-       run, each tile at its own sign-off figure
+     - sign-off's power check of the ``fec5ce1`` layout on the top
+       testbench's workload run, each tile at its own sign-off figure
    * - idle
-     - 10.55 mW, 2.07% of full load against a limit of 15%, 8.04 mW of it in
-       the clock trees of both levels
+     - 11.19 mW, 2.19% of full load against a limit of 15%: 9.61 mW in the
+       top's own cells, 1.58 mW in the sixteen tiles, and 8.67 mW of the
+       whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check of commit ``66f0f6b`` on the ``1f1ffab`` layout
+       idle power check on the ``fec5ce1`` layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -527,30 +529,32 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The top layout of ``1f1ffab`` misses the following, each recorded in sign-off's
-pending list or in the project's own checks:
+The top layout of ``fec5ce1`` misses the following, each recorded in
+sign-off's pending list or in the project's own checks:
 
-* Setup -114.2 ps at SS in the loop hub, from ``rotate_cos`` into the
-  ``imag_cosine`` product (221 endpoints), and hold -32.6 ps at FF on the scan
-  inputs of transport and output-stage registers (64 endpoints). The ECO stage
-  repairs on the first route's parasitics and then routes every net again, so
-  its setup and slew repairs do not survive.
-* Slew over 320 ps on 116 pins at SS, worst 526.5 ps on two-pin sample nets
-  from the input bank that cross tile column 0, one of them routed 118 um on
-  M2.
-* Clock arrival at the port registers up to 76.0 ps from their mean at SS
-  against 47 ps (2, 101 and 188 of 1,857 registers over at SS, TT and FF), and
-  clock-pin slew of 83.5 ps at TT on 30 pins against 60 ps.
-* In flat timing of both levels, setup -138.2 ps at SS from a transport
-  register into tile 3's window register, and hold -23.1 ps at SS, -32.6 ps at
-  FF and -26.0 ps at TT on scan inputs in both modes.
-* Clock skew across both levels of 156.4 ps at SS against 100 ps, between two
-  of the top's own registers, and clock-tree slew of 175.1 ps at SS at a tap
-  run's repeater against 60 ps.
+* Slew on the tiles' input pins: 336 of 3,168 read over 320 ps at SS, worst
+  1.26 ns, because the tile's timing model gives its pins no limit and the
+  constraints gave none, so neither repair nor sign-off looked at them. Flat
+  timing of both levels reads -124.5 ps of setup at SS through one of them.
+  The constraints now hold every pin to 320 ps, and a layout with them is
+  being built.
+* Setup -32.2 ps at SS in the loop hub, from ``rotate_sin`` into the
+  ``real_sine`` product (15 endpoints), and hold -3.9 ps at FF on scan inputs
+  between the hub's product registers (4 endpoints).
+* Slew over 320 ps on 8 other pins at SS, worst 350.6 ps, on repeated sample
+  chains.
+* Clock-pin slew of 109.4 ps at TT on the 16 pins of one leaf against 60 ps.
+  Port skew passes.
+* In flat timing of both levels, hold -7.0 ps at FF in ``func`` mode and down
+  to -15.4 ps at FF in ``shift`` mode, besides the setup above.
+* Clock skew across both levels of 160.9 ps at SS and 116.5 ps at TT against
+  100 ps.
 * Static IR drop in the top of 2.63% on VDD and 3.74% on VSS against 1.5%, and
-  2.84% and 3.94% for both levels against 2%.
+  2.83% and 3.94% for both levels against 2%.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).
-* One top-level mutant survives, the tile clock-enable countdown made one cycle
-  longer. It changes power only, and no port shows it.
+* One top-level mutant survives sign-off's mutant check, the tile
+  clock-enable countdown made one cycle longer. It changes power only, and no
+  port shows it; the project's clock-enable test checks the gate enables
+  against the specification's windows and fails on it.

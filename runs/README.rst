@@ -307,6 +307,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - not read
      - 6fdb05d with the grid of ``top_closure.rst``
      - ``top_closure.rst``
+   * - top, router in its own session after DRT-1231
+     - ``maupin_tr``
+     - sign-off (OPEN)
+     - -32.2
+     - -0.24
+     - -3.9
+     - 0
+     - 0
+     - 6,601
+     - fec5ce1
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

@@ -590,3 +590,138 @@ the run without it, and hold repair had not finished when the stage reached
 its 90-minute limit (exit 124).
 The grid is therefore not in the flow: the drop it saves is paid for in the
 timing of the long nets, whose only free layers over the tiles are M6 and M7.
+
+
+Third closure run
+=================
+
+The router in a session of its own. The second run's second round had
+stopped on DRT-1231 and was routed again in the same session, which ended
+with 609 violations. The ECO now ends each round's edits with the incremental
+global route and saves the database (``5_3_eco_1_global_route``,
+``5_3_eco_global_route``); ``flow/top/eco_route.tcl`` routes it in a new
+OpenROAD session. When the router stops on a pin without access, that session
+takes the wires of the pin's cell off, saves the database and exits with code
+3, and ``flow/retry.sh`` starts a new session from it, four at most. The two
+rounds are now stages of their own (``5_3_eco_1`` and ``5_3_eco``).
+
+The run. ``make top`` with the flow of ``fec5ce1`` (RTL of ``e6187ca``) reran
+only the ECO, since every earlier stage was that of the second run (same
+files, same stamps). The first round routed in one session, as before. The
+second round stopped again on ``u_loop_hub.sx_real[14]_reg/SE``::
+
+    [ERROR DRT-1231] Pin u_loop_hub.sx_real\[14\]_reg/SE does not have access point
+    wires of u_loop_hub.sx_real\[14\]_reg taken off after DRT-1231
+    saved as 5_3_eco_retry for a new routing session
+    retry: session 1 asked for a new one
+
+and the second session routed clean (1,537, 120, 78 and 0 violations over
+its first four iterations), with no antenna left.
+
+.. list-table:: ECO of the third run (setup at SS, hold at FF, ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Hold WNS
+     - Slew pins
+     - Changes
+   * - round 1, before (extracted)
+     - -54.8
+     - -33.4
+     - 82
+     - 6 clock drivers resized, 15 tap delay buffers added and 7 removed,
+       6 skew delay buffers
+   * - round 1, after repair (changed nets estimated)
+     - -24.9
+     - +10.0
+     - 20
+     - 1,062 cells new, moved or resized, 2,100 nets rerouted; 34 min
+   * - round 2, before (extracted)
+     - -48.8
+     - -26.2
+     - 8
+     - 2 clock drivers resized, 2 tap delay buffers added and 4 removed,
+       4 skew delay buffers
+   * - round 2, after repair (changed nets estimated)
+     - -38.0
+     - +10.0
+     - 6
+     - 615 cells, 1,287 nets rerouted in two routing sessions; 39 min
+   * - after the ECO (extracted)
+     - -32.2
+     - -3.9
+     - 8
+     - TT: setup +185.5, hold +1.3
+
+Sign-off of the whole top (``signoff run signoff/maupin_tr.toml --record``,
+28 minutes for DRC): 25 checks pass, DRC, LVS, routing, the bench, mutants
+and gate-level simulation among them, and four are open::
+
+    fail setup/func/SS: -0.032227 ns (at least 0), u_loop_hub.rotate_sin[2]_reg/QN to u_loop_hub.real_sine[30]_reg/D; 15 of 12733 endpoints miss
+    fail hold/func/FF: -0.003947 ns (at least 0), u_loop_hub.real_sine[5]_reg/QN to u_loop_hub.real_cosine[15]_reg/SI; 4 of 12659 endpoints miss
+    fail slew/func/SS: 8 pins over; worst u_input_stage.g_window[15].u_transport.win_data[0]_reg/D 0.3506 ns (at most 0.32)
+    fail slew/func/TT: 109.37 ps (at most 60), u_input_stage.g_window[6].u_transport.win_valid_reg/CLK; 16 of 4717 pins over
+    fail drop/VDD: 2.6286 % (at most 1.5), 18.4 mV at g_tile[9].u_tile (203.136, 334.51)
+    fail drop/VSS: 3.738 % (at most 1.5), 26.2 mV at g_tile[12].u_tile (76.032, 472.024)
+
+Full-load power is 510.7 mW at TT. The flow added 24,339 logic cells to the
+23,709 of the synthesized netlist: 8,103 hold buffers, 14,483 repeaters and
+repair buffers and 1,753 clock buffers (``scripts/added_cells.py`` on the
+exported netlist).
+
+.. list-table:: Own checks on the third run's layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat_timing``
+     - fail: setup -124.5 ps at SS in ``func``; hold -7.0 ps at FF in
+       ``func``, -15.4 ps at FF, -5.5 ps at SS and -9.6 ps at TT in ``shift``
+   * - ``clock_skew``
+     - fail: 160.9 ps at SS, 116.5 ps at TT; 90.2 ps at FF
+   * - ``clock_slew``
+     - fail: 112.2 ps at SS (109.4 ps at TT) at the tap 33 leaf
+   * - ``ir_drop``
+     - fail: 2.83% on VDD and 3.94% on VSS, both levels summed
+   * - ``idle_power_ratio``
+     - pass: 11.19 mW idle against 510.7 mW, 2.19%
+   * - scan shift, SLVT share, utilization (both levels), four-state reset
+     - pass
+
+Loop hub setup. The launch register ``u_loop_hub.rotate_sin[2]_reg`` is
+clocked at 884.6 ps at SS from a tap 33 leaf, the capture register
+``u_loop_hub.real_sine[30]_reg`` at 755.8 ps from tap 4 behind the clock gate
+``_33840_``. The data path takes 848.7 ps, and the pessimism removal gives
+back 50.1 ps of the 128.8 ps between the clocks. The second round asked
+``_33840_`` for 37.9 ps of delay and found 15.0 ps of slack on the paths that
+its registers launch, less than one delay buffer with the margin.
+
+Tile input pins. Flat timing failed by -124.5 ps at SS from
+``u_input_stage.g_window[7].u_transport.win_data[61]_reg`` into
+``g_tile[7].u_tile/window_t1[61]_reg``, through ``net21232``: a ``BUFx4`` at
+x = 179 um drives tile 7's pin at x = 399 um over 335.6 um of wire, 82.8 um of
+it on M6 and M7, 66.9 um on M2 and 113.0 um on M4, with 217 vias. The pin sees
+826 ps of slew and the stage takes 416 ps up to the tile's first buffer. An
+analysis on the ECO's extraction with ``set_max_transition 320
+[current_design]`` added raised the slew misses at SS from 8 to 344, 336 of
+them tile input pins (worst 1.26 ns at ``g_tile[7].u_tile/win_data[63]``;
+``win_data`` and ``cfg_wr_data`` of tiles 3 and 7 first). The tile's timing
+model gives its pins no limit and the constraints gave none, so the flow's
+repair and sign-off's ``electrical`` check, which read Liberty's and the
+SDC's limits, never looked at them. The constraints of both modes now hold
+every pin to 320 ps (``914426f``), and the layout is being rebuilt from the
+floorplan.
+
+Clock-pin slew. The leaf ``clkbuf_leaf_10_htree_tap_33_net`` already had a
+``BUFx24`` and read 112.4 ps at SS in the second round: its 16 registers of
+the input stage spread over 125 um, so wire, not drive, sets the slew. The
+ECO of ``914426f`` splits a clock net that its largest buffer leaves over
+55 ps: the sinks beyond the median along the net's longer side move to a copy
+of the buffer at their centre.
+
+Reproduction. A clean checkout of ``fec5ce1`` with an empty build folder ran
+``make signoff``: the tile's final DEF, the top's synthesized netlist and its
+placed DEF were identical to those of this run, and the ECO's first round
+printed the same figures before and after its repair. It was stopped there,
+since the tile-pin finding changed the constraints.
