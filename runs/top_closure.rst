@@ -725,3 +725,34 @@ Reproduction. A clean checkout of ``fec5ce1`` with an empty build folder ran
 placed DEF were identical to those of this run, and the ECO's first round
 printed the same figures before and after its repair. It was stopped there,
 since the tile-pin finding changed the constraints.
+
+A third ECO round with the split, as a trial. The round ran by hand from
+``5_3_eco`` of this run (6 threads for the edits, 4 for routing, in a build
+folder of its own, with the constraints of ``fec5ce1``). It split five clock
+nets (the two tap 33 nets and three of taps 1 and 4, 60.3 to 112.2 ps at SS
+with their largest buffer), and its repair read +5.2 ps of setup at SS and
++10.0 ps of hold at FF on estimated wires. The first routing session routed
+clean and then stopped on supply pins that the split copies lacked, since
+they had taken the tree buffers' don't-touch mark and global_connect skips
+such cells; ``914426f`` connects every such cell. A second session routed
+clean as well. Extracted, the round read -48.0 ps of setup at SS (the same
+hub endpoint), -31.4 ps of hold at FF and one register clock pin over 60 ps
+(95.8 ps, ``u_loop_hub.lock_level[31]_reg``, worst corner) against 16 before:
+the split cured the clock-pin slew but moved both taps of the hub's path, and
+a round ends on estimated clock wires. In the flow the split therefore comes
+in the first round, where the second round's repair sees it extracted.
+
+The hub's rotation, measured in isolation. The product stage
+(``imag_cosine <= sy_imag * rotate_cos`` and its three siblings) multiplies a
+23-bit sample by a register whose values are only 0, 24, 45, 59 and 64 with
+a sign. Two forms, written as small modules in a scratch folder that is not
+kept, were synthesized with the flow's synthesis script and timed at SS
+without wires, register to register: the general multiplier took
+786.3 ps; a form that registers a magnitude index and a sign instead of the
+8-bit factor and selects among shift-and-add multiples (64, 64 - 4 - 1,
+32 + 8 + 4 + 1, 16 + 8) before a negation took 707.5 ps. A Yosys bounded
+proof over four cycles from any state (the stage holds no state older than
+two cycles, so that is a full proof) found both forms equal, and found a
+copy with one wrong shift unequal. The 79 ps would cover the hub's -32.2 ps.
+It is not in the design: it changes the frozen RTL, whose specification,
+model, bench and design review it would then need.
