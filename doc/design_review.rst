@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second review of the plan added cases 13
 to 15, and the model study, the first synthesis and the first placements found
-cases 16 to 19 in the design as built. Each row gives the failing case as found, its severity, the fix that the
+cases 16 to 19 in the design as built, and the routed top case 20. Each row gives the failing case as found, its severity, the fix that the
 specification now contains, and the test or run that covers it.
 
 .. list-table::
@@ -217,3 +217,25 @@ specification now contains, and the test or run that covers it.
      - Top placement after the change, +10.4 ps at SS
        (``runs/top_placement.rst``); top testbench runs ``tones``,
        ``workload`` and ``gaps`` against the new hub timing.
+   * - 20
+     - The hub's product stage multiplied the 23-bit ``sy`` parts by 8-bit
+       rotation registers. In the routed top it missed setup by 32.2 ps at SS
+       from ``rotate_sin[2]_reg`` to ``real_sine[30]_reg``, 848.7 ps of data
+       path behind a launch clock 128.8 ps later than the capture clock.
+     - serious
+     - The rotation pair takes only 0, 24, 45, 59 and 64 with a sign, so it
+       is registered as a sign and a factor code each, and each product is a
+       selected sum of shifts, negated where the factor is negative (RTL
+       change after the freeze, with the sign-off miss as its reason). The
+       products are unchanged bit for bit, so the model and its loop study
+       stand. A review of the change asked for the factor codes to be
+       registered, as in the form that was timed, rather than decoded from
+       the sector register, which also drives the register block; that is
+       how it was built. It also noted that with ``sector`` unknown the
+       products now read zero rather than unknown in four-state simulation.
+     - The old and new hub side by side over 2,000,000 random cycles with
+       resets; every sector and every 23-bit value of the product function
+       against the specification's table; sign-off's bench, mutants and
+       coverage at the top; 707.5 ps against 786.3 ps in isolation at SS
+       (``runs/top_closure.rst``). The setup miss stays open until a layout
+       of this RTL is signed off.

@@ -536,8 +536,8 @@ sign-off's pending list or in the project's own checks:
   1.26 ns, because the tile's timing model gives its pins no limit and the
   constraints gave none, so neither repair nor sign-off looked at them. Flat
   timing of both levels reads -124.5 ps of setup at SS through one of them.
-  The constraints now hold every pin to 320 ps, and a layout with them is
-  being built.
+  The constraints now hold every pin to 320 ps; no signed-off layout has
+  them yet.
 * Setup -32.2 ps at SS in the loop hub, from ``rotate_sin`` into the
   ``real_sine`` product (15 endpoints), and hold -3.9 ps at FF on scan inputs
   between the hub's product registers (4 endpoints).

@@ -220,8 +220,8 @@ The sector ``g`` (0 to 15) of ``dd`` is found with ``A = |ddR|`` and
 The sector is found over three register stages that load in every cycle and
 reset to zero: the first holds ``A``, ``B`` and the signs of ``ddR`` and
 ``ddI``, the second the four comparisons of ``h`` and the two signs, and the
-third ``g`` with its rotation pair. So ``g`` in a cycle is the sector of ``dd``
-as it stood three cycles before.
+third ``g`` with its rotation pair. So ``g`` in a cycle is the sector of
+``dd`` as it stood three cycles before.
 
 The rotation uses the derotation table at twice the index, ``C_(2g)`` and
 ``S_(2g)``. The timing error is
@@ -233,8 +233,13 @@ The hub works on a block's spine sums over four register stages (cycles
 ``sy`` and the aligned ``sx'``, ``sy'`` from the spines. Its product registers
 take the four products ``syI * C_(2g)``, ``syR * S_(2g)``, ``syR * C_(2g)`` and
 ``syI * S_(2g)``, with ``g`` as it stands in the cycle that they load, the four
-products of ``pp`` and ``sx`` itself. The next stage sums them to ``e`` and ``er``
-and updates ``dd``. A hub update is the cycle in which a valid block's products
+products of ``pp`` and ``sx`` itself. ``C_(2g)`` and ``S_(2g)`` take only the
+values 0, 24, 45, 59 and 64 with a sign, so the rotation pair is held as a
+sign and a factor each, and each of the four products is a selected sum of
+shifts of the ``sy`` part (``64 = 2^6``, ``59 = 2^6 - 2^2 - 1``,
+``45 = 2^5 + 2^3 + 2^2 + 1``, ``24 = 2^4 + 2^3``), negated where the factor is
+negative. The products equal those of a multiplier bit for bit. The next
+stage sums them to ``e`` and ``er`` and updates ``dd``. A hub update is the cycle in which a valid block's products
 are in the product registers (cycle ``c+12``), with ``e``, ``er`` and ``dd``
 loaded at its end. Every stage has its own valid bit, reset to zero, and its
 data registers load only when their valid input is high.

@@ -58,10 +58,8 @@ module tr_loop_hub (
   logic        [1:0]  octant_sign;
   logic        [2:0]  octant_step;
   logic        [3:0]  sector_next;
-  logic signed [7:0]  cosine_next;
-  logic signed [7:0]  sine_next;
-  logic signed [7:0]  rotate_cos;
-  logic signed [7:0]  rotate_sin;
+  logic        [3:0]  cosine_factor;
+  logic        [3:0]  sine_factor;
   logic signed [31:0] error;
   logic signed [31:0] level_sample;
   logic signed [31:0] integ_step;
@@ -94,22 +92,34 @@ module tr_loop_hub (
     end
   endfunction
 
-  // derotation table at twice the sector
-  function automatic logic [15:0] rotation(input logic [3:0] index);
-    logic signed [7:0] cosine;
-    logic signed [7:0] sine;
-    case (index[1:0])
-      2'd0: {cosine, sine} = {8'sd64, 8'sd0};
-      2'd1: {cosine, sine} = {8'sd59, 8'sd24};
-      2'd2: {cosine, sine} = {8'sd45, 8'sd45};
-      default: {cosine, sine} = {8'sd24, 8'sd59};
+  // The rotation pair at twice the sector takes only the factors 0, 24, 45, 59 and 64 with a sign, so each
+  // product is a selected sum of shifts rather than a multiplier, which missed setup in the layout.
+  // factor: sign, then 0 to 4 for 64, 59, 45, 24 and 0
+  function automatic logic [3:0] rotation_factor(input logic [3:0] index, input logic sine);
+    logic [2:0] cosine_step;
+    logic [2:0] sine_step;
+    logic [1:0] quadrant;
+    cosine_step = {1'b0, index[1:0]};
+    sine_step = 3'd4 - {1'b0, index[1:0]};
+    quadrant = index[3:2];
+    if (sine) begin
+      return {quadrant[1], quadrant[0] ? cosine_step : sine_step};
+    end
+    return {quadrant == 2'd1 || quadrant == 2'd2, quadrant[0] ? sine_step : cosine_step};
+  endfunction
+
+  function automatic logic signed [30:0] rotate_term(input logic signed [22:0] value, input logic [3:0] factor);
+    logic signed [30:0] wide;
+    logic signed [30:0] term;
+    wide = 31'(value);
+    case (factor[2:0])
+      3'd0: term = wide <<< 6;
+      3'd1: term = (wide <<< 6) - (wide <<< 2) - wide;
+      3'd2: term = (wide <<< 5) + (wide <<< 3) + (wide <<< 2) + wide;
+      3'd3: term = (wide <<< 4) + (wide <<< 3);
+      default: term = '0;
     endcase
-    case (index[3:2])
-      2'd0: return {cosine, sine};
-      2'd1: return {-sine, cosine};
-      2'd2: return {-cosine, -sine};
-      default: return {sine, -cosine};
-    endcase
+    return factor[3] ? -term : term;
   endfunction
 
   assign update = sum_valid_x & sum_valid_y;
@@ -145,10 +155,10 @@ module tr_loop_hub (
     if (input_valid) begin
       sx_real_product <= sx_real;
       sx_imag_product <= sx_imag;
-      imag_cosine <= sy_imag * rotate_cos;
-      real_sine <= sy_real * rotate_sin;
-      real_cosine <= sy_real * rotate_cos;
-      imag_sine <= sy_imag * rotate_sin;
+      imag_cosine <= rotate_term(sy_imag, cosine_factor);
+      real_sine <= rotate_term(sy_real, sine_factor);
+      real_cosine <= rotate_term(sy_real, cosine_factor);
+      imag_sine <= rotate_term(sy_imag, sine_factor);
       align_real_real <= x_real * y_real;
       align_imag_imag <= x_imag * y_imag;
       align_imag_real <= x_imag * y_real;
@@ -230,18 +240,16 @@ module tr_loop_hub (
     endcase
   end
 
-  assign {cosine_next, sine_next} = rotation(sector_next);
-
   // the rotation pair resets to that of sector 0
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sector <= '0;
-      rotate_cos <= 8'sd64;
-      rotate_sin <= 8'sd0;
+      cosine_factor <= 4'd0;
+      sine_factor <= 4'd4;
     end else begin
       sector <= sector_next;
-      rotate_cos <= cosine_next;
-      rotate_sin <= sine_next;
+      cosine_factor <= rotation_factor(sector_next, 1'b0);
+      sine_factor <= rotation_factor(sector_next, 1'b1);
     end
   end
 

@@ -318,6 +318,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,601
      - fec5ce1
      - ``top_closure.rst``
+   * - top, every pin held to 320 ps
+     - ``maupin_tr``
+     - global route, stopped by GRT-0116 in the incremental reroute after repair
+     - -23.3 after setup repair
+     - -16.10 after setup repair
+     - +10.0 after hold repair
+     - 131,045 (two M3 edges at 65,523)
+     - not run
+     - not read
+     - 914426f
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

@@ -756,3 +756,44 @@ two cycles, so that is a full proof) found both forms equal, and found a
 copy with one wrong shift unequal. The 79 ps would cover the hub's -32.2 ps.
 It is not in the design: it changes the frozen RTL, whose specification,
 model, bench and design review it would then need.
+
+The hub's rotation, changed in the RTL. With the report above as its reason,
+the rotation pair is now registered with the sector as a sign and a factor
+code each (64, 59, 45, 24 or 0), 8 flops in place of the 16 of ``rotate_cos``
+and ``rotate_sin``, and each product is a selected sum of shifts, the form
+timed above. A first version decoded the codes from the sector register; a
+review of the change asked for them to be registered as timed, since the
+sector register also drives the register block, and noted that with the
+sector unknown the products now read zero rather than unknown in four-state
+simulation. The function is unchanged: a Verilator run of the old and the new
+hub side by side over 2,000,000 random cycles with random resets compared the
+four products and every output in each cycle and found no difference, two
+copies of the first version with one fault each (a lost term of 59, a wrong
+sign) failed it at once, and the review's check of the product function
+against the specification's table over every sector and every 23-bit value
+found no difference (scratch folders, not kept). On the new RTL, sign-off's
+lock, design, bench (16 runs), mutants and coverage checks pass at the top,
+as do the four-state reset simulation and the clock-enable test. The top's
+synthesized netlist went from 23,709 to 22,347 cells and from 3,365 to
+3,179 um2. No layout has been built from it yet.
+
+Fourth closure run, stopped at global route. ``make top`` with the flow of
+``914426f`` (every pin held to 320 ps, clock-net split in the ECO) reran from
+the floorplan with the RTL of ``e6187ca``. Placement inserted 180 buffers for
+slew, and the clock-tree stage read -36.1 ps of setup at SS and -48.1 ps of
+hold at FF (estimates; -15.9 and -45.5 ps on the run before). Global route
+routed without overflow; its repair found 66 slew misses (87 buffers), took
+setup from -76.9 to -23.3 ps at SS (all on the loop hub's products) and hold
+to +10.0 ps at FF (4,120 hold buffers). The incremental reroute after the
+repair then stopped::
+
+    M3             2365549        329244           13.92%             0 / 65523 / 131045
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+An overflow of 65,523 on single M3 edges against 13.92% usage is an
+unsigned usage counter taken below zero, the same class as GRT-0228 of the
+first full-size run. The stage had written no database, so the edge cannot
+be read. Since no wire exists at that stage, the global route stage now
+routes the whole design again when the incremental reroute fails, and keeps
+the failed state as ``5_1_global_route_incremental_failed`` for the next
+diagnosis.

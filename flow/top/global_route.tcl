@@ -50,9 +50,24 @@ detailed_placement
 set long_nets [mark_long_nets $::env(FLOW_LONG_NET_LENGTH)]
 puts "nets on $::env(FLOW_CLOCK_MIN_ROUTING_LAYER) to $::env(FLOW_MAX_ROUTING_LAYER) after repair: [llength $long_nets]"
 utl::teeStringBegin
-global_route -end_incremental -verbose
-set overflow [route_overflow [utl::teeStringEnd]]
+set failed [catch {global_route -end_incremental -verbose} message]
+set text [utl::teeStringEnd]
 restore_long_nets $long_nets
+
+# The incremental reroute after the repair of 914426f stopped with GRT-0116 on M3 edges that read an overflow of
+# 65,523, an unsigned usage taken below zero, as GRT-0228 had before. No wire exists yet at this stage, so the whole
+# design is routed again instead, and the database that failed is kept to find the edge.
+if {$failed} {
+  puts "incremental reroute after repair failed: $message"
+  flow_save 5_1_global_route_incremental_failed
+  set long_nets [mark_long_nets $::env(FLOW_LONG_NET_LENGTH)]
+  utl::teeStringBegin
+  global_route -congestion_report_file $reports/5_1_congestion_rerouted.rpt -verbose
+  set text [utl::teeStringEnd]
+  restore_long_nets $long_nets
+}
+set overflow [route_overflow $text]
+set reroute [expr {$failed ? "whole design" : "incremental"}]
 check_placement -verbose
 estimate_parasitics -global_routing
 
@@ -67,6 +82,7 @@ flow_check_supplies
 
 set handle [open $reports/5_1_global_route_summary.rpt w]
 puts $handle [format "overflow     %d" $overflow]
+puts $handle "reroute after repair: $reroute"
 puts $handle [format "antennas     %d" $antennas]
 puts $handle [format "setup wns SS %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
 puts $handle [format "setup tns SS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]]
