@@ -523,6 +523,11 @@ from the AHB side, a block sampled before the address phase of the ``COMMIT``
 write uses the old banks and a block sampled after the transfer completes uses
 the new ones. A block sampled between the two can use either.
 
+A compute reset during a commit can leave the new band-edge taps with the old
+rows, because the taps switch two cycles ahead of the rows (Maupin-TR
+specification, section Configuration path). After such a reset, software
+repeats the row writes that were in flight and writes ``COMMIT`` again.
+
 Requests that meet
 ==================
 

@@ -401,8 +401,7 @@ that is broadcast to all sixteen tiles at the same depth as the samples. Address
 to 67 is band-edge tap 0 to 3, and addresses 68 to 127 are ignored. A commit is
 a cycle with ``cfg_commit`` high and no write. The bus carries at most one write
 or commit per cycle, and ``cfg_wr_en`` and ``cfg_commit`` are never high
-together. A write or commit that is in a tile's T1 to T3 registers when the
-tile's reset is asserted is lost in every tile alike.
+together.
 
 Each tile holds both banks twice, shadow and active. A write goes to the shadow
 bank. A commit copies every shadow row and tap to the active bank. The commit
@@ -430,6 +429,14 @@ both banks. At the top, a commit issued in the input stage in cycle ``c`` applie
 to the first valid block that is in the input stage after cycle ``c``, in every
 tile. The top's clock-enable control keeps each tile's clock running until a
 commit has reached the row bank.
+
+A compute reset clears the write and commit tokens in every tile alike, and a
+token that has not yet reached its bank is lost for that bank. Because the taps
+take a token at the end of its T1 cycle and the rows two cycles later, a reset
+in between leaves a tap write or the tap half of a commit done and a row write
+or the row half of the commit undone. The new taps then stand with the old
+rows. After a compute reset during configuration, software repeats the row
+writes that were in flight and commits again.
 
 Clocks and clock enables
 ========================

@@ -81,8 +81,9 @@ signoff:
 	@rm -rf $(SIGNOFF_OWN) && mkdir -p $(SIGNOFF_OWN) && : > $(SIGNOFF_RESULTS)
 	@$(call own_step,build_$(TILE),$(MAKE) --no-print-directory tile)
 	@$(call own_step,build_$(TOP),$(MAKE) --no-print-directory top)
-	@( $(call own_step,signoff_$(TILE),$(SIGNOFF) run $(TILE_SIGNOFF) --out $(SIGNOFF_TILE_OUT)) ) & \
-	  ( $(call own_step,signoff_$(TOP),$(SIGNOFF) run $(TOP_SIGNOFF) --out $(SIGNOFF_TOP_OUT)) ); wait
+	@# the top's levels, power and drop checks read the tile's own run, so the tile goes first
+	@$(call own_step,signoff_$(TILE),$(SIGNOFF) run $(TILE_SIGNOFF) --out $(SIGNOFF_TILE_OUT))
+	@$(call own_step,signoff_$(TOP),$(SIGNOFF) run $(TOP_SIGNOFF) --out $(SIGNOFF_TOP_OUT))
 	$(own_checks)
 	@$(call own_summary,signoff,16)
 
