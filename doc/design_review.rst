@@ -74,7 +74,8 @@ specification now contains, and the test or run that covers it.
        passes the deck reads 1.33% and 1.38% there, but takes 27% of the M6
        and 18% of the M7 tracks over the tiles, and global route with it left
        setup at -92.5 ps against -52.2 ps, so the miss stays open after three
-       grids. The layout of ``fec5ce1`` reads the same 2.63% and 3.74%.
+       grids. The layouts of ``fec5ce1`` and ``b3d999a`` read the same
+       2.63% and 3.74%.
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -95,7 +96,10 @@ specification now contains, and the test or run that covers it.
        miss, 87.9 ps at FF and 91.1 ps at TT; port skew at the top's port
        registers passes sign-off. On the layout of ``fec5ce1``: 160.9 ps at SS (a tile 11 detector
        register at 727.0 ps, a spine A sum register at 887.9 ps) and
-       116.5 ps at TT, misses, and 90.2 ps at FF.
+       116.5 ps at TT, misses, and 90.2 ps at FF. On the layout of
+       ``b3d999a``: 138.6 ps at SS, a miss (722.2 ps at a tile 11 detector
+       register, 860.7 ps at a spine A sum register), 92.0 ps at TT and
+       65.2 ps at FF.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.
@@ -237,5 +241,6 @@ specification now contains, and the test or run that covers it.
        resets; every sector and every 23-bit value of the product function
        against the specification's table; sign-off's bench, mutants and
        coverage at the top; 707.5 ps against 786.3 ps in isolation at SS
-       (``runs/top_closure.rst``). The setup miss stays open until a layout
-       of this RTL is signed off.
+       (``runs/top_closure.rst``). The layout of this RTL (``b3d999a``,
+       fifth closure run) meets setup at every corner at sign-off, +11.1 ps
+       at SS, where the layout before it missed by 32.2 ps.

@@ -12,10 +12,10 @@ AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
 The block is not signed off. The tile passed sign-off on its layout of commit
-``4319473``. The top layout of commit ``fec5ce1`` (RTL of ``e6187ca``) is
-routed to GDS with no overflow and no router DRC, and passes sign-off's
-comparison with the RTL, its crossing check, DRC, routing and LVS; the views
-of ``make handoff`` were last written from it. What it misses is listed in
+``4319473``. The top layout of commit ``b3d999a`` is routed to GDS with no
+overflow and no router DRC, and passes sign-off's setup check at every corner,
+its comparison with the RTL, its crossing check, DRC, routing and LVS; the
+views of ``make handoff`` were last written from it. What it misses is listed in
 section Open items. A figure in these notes is of these two layouts unless it
 names another run.
 
@@ -175,8 +175,9 @@ the south strip. The constraints hold every pin of both trees to a slew of
 
 The timing models give the clock insertion delay from each clock port to the
 registers as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
-The figures below are the rising-edge values of the models that the hand-off
-run of ``de50651`` wrote, with the pin capacitance of the clock port.
+The figures below are the rising-edge values of the models that ``make
+handoff`` wrote from the layout of ``b3d999a``, with the pin capacitance of
+the clock port.
 
 .. list-table:: Clock insertion delay at the ports, from the timing models
    :header-rows: 1
@@ -189,34 +190,34 @@ run of ``de50651`` wrote, with the pin capacitance of the clock port.
      - Port capacitance (fF)
    * - ``clk``
      - SS
-     - 644.3
-     - 830.4
+     - 446.2
+     - 841.4
      - 2.37
    * - ``clk``
      - TT
-     - 487.6
-     - 632.8
+     - 340.5
+     - 625.3
      - 2.55
    * - ``clk``
      - FF
-     - 396.3
-     - 535.4
+     - 280.4
+     - 502.2
      - 2.83
    * - ``hclk``
      - SS
-     - 103.9
-     - 121.7
-     - 11.56
+     - 82.9
+     - 148.2
+     - 2.46
    * - ``hclk``
      - TT
-     - 80.5
-     - 93.7
-     - 11.92
+     - 64.4
+     - 112.6
+     - 2.64
    * - ``hclk``
      - FF
-     - 66.8
-     - 77.8
-     - 12.48
+     - 54.2
+     - 92.8
+     - 2.91
 
 The ``clk`` figures count the tiles' registers through the tile's own timing
 model, whose clock tree paths (224.9 to 298.1 ps at SS) leave out the slew of
@@ -351,7 +352,10 @@ is:
 
 Samples can flow during the whole sequence. A reset of ``rst_n`` alone keeps
 the coefficient banks but returns the RW registers to their reset values, so
-steps 4 to 6 must be repeated. A reset of ``hresetn`` alone loses nothing.
+steps 4 to 6 must be repeated. A reset of ``rst_n`` during a commit can leave
+the new band-edge taps with the old rows, so after a reset during
+configuration the row writes that were in flight and the commit are repeated.
+A reset of ``hresetn`` alone loses nothing.
 
 Coefficients can be changed in service by writing the shadow rows and taps and
 then ``COMMIT``. All tiles switch both banks for the same block. In service,
@@ -419,8 +423,8 @@ the sum to 2%.
    * - top, bumps to tile pins
      - 1.5%
      - 2.63% (18.4 mV, tile 9)
-     - 3.74% (26.2 mV, tile 12)
-     - top sign-off of the ``fec5ce1`` layout
+     - 3.74% (26.1 mV, tile 12)
+     - top sign-off of the ``b3d999a`` layout
    * - tile, pins to cells
      - 0.5%
      - 0.21% (1.44 mV)
@@ -471,16 +475,16 @@ Power
      - Power
      - Source
    * - full load
-     - 510.7 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.4 mW in the
+     - 511.2 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.8 mW in the
        top's own cells
-     - sign-off's power check of the ``fec5ce1`` layout on the top
+     - sign-off's power check of the ``b3d999a`` layout on the top
        testbench's workload run, each tile at its own sign-off figure
    * - idle
-     - 11.19 mW, 2.19% of full load against a limit of 15%: 9.61 mW in the
-       top's own cells, 1.58 mW in the sixteen tiles, and 8.67 mW of the
+     - 10.86 mW, 2.12% of full load against a limit of 15%: 9.28 mW in the
+       top's own cells, 1.58 mW in the sixteen tiles, and 8.43 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the ``fec5ce1`` layout
+       idle power check on the ``b3d999a`` layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -529,26 +533,22 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The top layout of ``fec5ce1`` misses the following, each recorded in
+The top layout of ``b3d999a`` misses the following, each recorded in
 sign-off's pending list or in the project's own checks:
 
-* Slew on the tiles' input pins: 336 of 3,168 read over 320 ps at SS, worst
-  1.26 ns, because the tile's timing model gives its pins no limit and the
-  constraints gave none, so neither repair nor sign-off looked at them. Flat
-  timing of both levels reads -124.5 ps of setup at SS through one of them.
-  The constraints now hold every pin to 320 ps; no signed-off layout has
-  them yet.
-* Setup -32.2 ps at SS in the loop hub, from ``rotate_sin`` into the
-  ``real_sine`` product (15 endpoints), and hold -3.9 ps at FF on scan inputs
-  between the hub's product registers (4 endpoints).
-* Slew over 320 ps on 8 other pins at SS, worst 350.6 ps, on repeated sample
-  chains.
-* Clock-pin slew of 109.4 ps at TT on the 16 pins of one leaf against 60 ps.
+* Hold -3.1 ps at FF in both modes on one endpoint, from tile 3's
+  ``sym_data[3]`` pin into the output stage's register.
+* Slew over 320 ps on one pin, 342.3 ps at SS, on a repeated net routed on M4
+  and M5 instead of M6 and M7.
+* Clock-pin slew of 62.7 ps at TT on one register's clock pin against 60 ps.
   Port skew passes.
-* In flat timing of both levels, hold -7.0 ps at FF in ``func`` mode and down
-  to -15.4 ps at FF in ``shift`` mode, besides the setup above.
-* Clock skew across both levels of 160.9 ps at SS and 116.5 ps at TT against
-  100 ps.
+* In flat timing of both levels, setup -36.9 ps at SS in ``func`` mode from
+  spine B's write data into tile 15, whose register is clocked 155.4 ps
+  before the spine's, and hold down to -11.3 ps at FF in ``func`` mode and
+  -16.3 ps at FF in ``shift`` mode.
+* Clock skew across both levels of 138.6 ps at SS against 100 ps (92.0 ps at
+  TT and 65.2 ps at FF pass), and clock-tree slew up to 78.6 ps at SS inside
+  tile 0 against the constraints' 60 ps.
 * Static IR drop in the top of 2.63% on VDD and 3.74% on VSS against 1.5%, and
   2.83% and 3.94% for both levels against 2%.
 * Size of about 1.03 million cells against the requirements' 412,000, because

@@ -329,6 +329,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - not read
      - 914426f
      - ``top_closure.rst``
+   * - top, rotation without a multiplier, every pin held to 320 ps
+     - ``maupin_tr``
+     - sign-off (OPEN)
+     - +11.1
+     - 0.00
+     - -3.1
+     - 0
+     - 0
+     - 6,388
+     - b3d999a
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

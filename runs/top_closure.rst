@@ -797,3 +797,183 @@ be read. Since no wire exists at that stage, the global route stage now
 routes the whole design again when the incremental reroute fails, and keeps
 the failed state as ``5_1_global_route_incremental_failed`` for the next
 diagnosis.
+
+Fifth closure run
+=================
+
+``make top`` with the flow of ``b3d999a`` (the rotation without a multiplier,
+every pin held to 320 ps, the clock-net split in the ECO, and the whole-design
+reroute as a fallback in global route), from synthesis, eight threads, in the
+project's build folder. It was stopped once at the end of a session during
+global route and started again from that stage, since every earlier stage was
+up to date.
+
+The synthesized top has 22,347 cells. Placement read +10.4 ps of setup at SS
+and -3.4 ps of hold at FF, the clock-tree stage +10.0 ps and -45.5 ps
+(estimates). Global route routed without overflow. Its repair took setup from
+-29.8 to +10.0 ps at SS on 208 endpoints, the worst now
+``u_loop_hub.octant_compare[2]_reg`` rather than the products, and its hold
+repair inserted 1,241 buffers in two passes (slew repair 89 buffers before).
+The incremental reroute after the repair succeeded this time
+(``reroute after repair: incremental``), so the fallback did not run and no
+failed state was kept; the cause of the fourth run's underflow is still not
+found. On the
+rerouted wires the stage read -39.2 ps of setup at SS, from the register
+block's ``ki[0]`` into the loop filter's ``integ[37]`` with a launch clock
+142.3 ps later than the capture clock, and +5.5 ps of hold at FF. Detailed
+routing ended with no violation and no antenna.
+
+.. list-table:: ECO of the fifth run (setup at SS, hold at FF, ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Hold WNS
+     - Slew pins
+     - Changes
+   * - round 1, before (extracted)
+     - -34.1
+     - -19.4
+     - 79
+     - 8 clock drivers resized, 4 clock nets split, 22 tap delay buffers
+       added and 3 removed, 5 skew delay buffers
+   * - round 1, after repair (changed nets estimated)
+     - +10.1
+     - +10.0
+     - 31
+     - 1,358 cells new, moved or resized, 2,644 nets rerouted, one routing
+       session; 36 min
+   * - round 2, before (extracted)
+     - +8.8
+     - -22.4
+     - 1
+     - 3 clock drivers resized, 3 clock nets split, 5 tap delay buffers
+       removed
+   * - round 2, after repair (changed nets estimated)
+     - +10.2
+     - +10.0
+     - 1
+     - 421 cells, 841 nets rerouted, one routing session; 36 min
+   * - after the ECO (extracted)
+     - +11.1
+     - -3.1
+     - 1
+     - TT: setup +188.6, hold +4.6
+
+Sign-off of the whole top (``signoff run signoff/maupin_tr.toml --record``,
+35 minutes for DRC): 25 checks pass, setup at every corner, DRC, LVS,
+routing, the bench, mutants and gate-level simulation among them, and four
+are open::
+
+    fail slew/func/SS: 1 pins over; worst wire28273/A 0.3423 ns (at most 0.32)
+    fail hold/func/FF: -0.003108 ns (at least 0), g_tile[3].u_tile/sym_data[3] to u_output_stage.sym_data[195]_reg/D; 1 of 12650 endpoints miss, by 0.003108 ns in all
+    fail slew/func/TT: 62.686 ps (at most 60), u_loop_hub.cosine_factor[1]_reg/CLK; 1 of 4706 pins over
+    fail drop/VDD: 2.6271 % (at most 1.5), 18.4 mV at g_tile[9].u_tile (203.136, 334.51)
+    fail drop/VSS: 3.7357 % (at most 1.5), 26.1 mV at g_tile[12].u_tile (76.032, 472.024)
+
+The slew and hold lines are the same in ``shift`` mode, and the slew pin is
+over at every corner (332.8 ps at TT, 329.8 ps at FF). Full-load power is
+511.2 mW at TT. The flow added 23,457 logic cells to the 22,347 of the
+synthesized netlist: 8,295 hold buffers, 13,482 repeaters and repair buffers
+and 1,680 clock buffers (``scripts/added_cells.py`` on the exported netlist).
+The top has 44,993 placed cells besides fill, tap and end cells.
+
+.. list-table:: Sign-off of the top, third and fifth closure runs
+   :header-rows: 1
+
+   * - Check
+     - Third run (``fec5ce1``)
+     - Fifth run (``b3d999a``)
+   * - setup at SS
+     - -32.2 ps, 15 endpoints
+     - +11.1 ps
+   * - hold at FF
+     - -3.9 ps, 4 endpoints
+     - -3.1 ps, 1 endpoint
+   * - slew over 320 ps
+     - 8 pins at SS, 1 at TT; 336 tile input pins unlimited
+     - 1 pin at every corner; tile input pins limited and passing
+   * - clock-pin slew at TT
+     - 109.4 ps, 16 pins
+     - 62.7 ps, 1 pin
+   * - static drop, VDD and VSS
+     - 2.63% and 3.74%
+     - 2.63% and 3.74%
+   * - full-load power at TT
+     - 510.7 mW
+     - 511.2 mW
+
+Net classes after routing. The final stage reports each class of long top
+net by layer (``6_final_net_classes.rpt``):
+
+.. code-block:: text
+
+    class            nets   total_um        M2        M3        M4        M5        M6        M7
+    samples          3905     188401     13.6%     10.5%     24.6%      6.6%     29.1%     15.6%
+    symbols          3605     242175      7.0%      4.5%     20.1%      6.9%     49.1%     12.3%
+    broadcast        1158      74378      7.9%      3.0%     27.3%      6.5%     28.8%     26.5%
+    partial sums     1594      66335      6.5%      2.1%     33.3%      5.7%     37.5%     15.0%
+    write bus         800      48995      5.5%      2.8%     28.1%      6.7%     28.6%     28.3%
+
+Hold. The one endpoint is an output-stage register whose D pin tile 3's
+``sym_data[3]`` drives directly. The tile's pin is clocked at 287.5 ps at FF
+and its model's clock-to-output takes 233.2 ps, the register is clocked at
+538.5 ps, and the pessimism removal gives back 15.4 ps. The second round had
+repaired it to +10.0 ps on estimated wires.
+
+Slew. ``net28272`` joins ``wire28274`` and ``wire28273``, two ``BUFx16f``
+repeaters 122 um apart in x and 11 um in y. Its routed wire runs about 120 um
+on M4 and 79 um on M5 with almost nothing on M6 (a walk of the routed wire in
+the final database), so its 49.7 fF of wire sit behind the resistance of the lower layers. A
+net of that span is marked for M6 and M7 in every global route of the flow,
+and why its route left those layers is not yet found. The ECO's slew repair
+sees the miss on the extracted wires but estimates the net on the planned
+layers, so it neither buffers nor reroutes it. A fix for the next run takes
+the wires off a net that the repair leaves over its limit, so that the
+incremental route places it again under the long-net layer range.
+
+Clock-pin slew. The leaf ``clknet_leaf_10_htree_tap_32_net`` was split in the
+second round (16 registers, 8 moved to a copy). The remaining ``BUFx24``
+drives eight registers, seven within 20 um and
+``u_loop_hub.cosine_factor[1]_reg`` 50 um to the west, and the split net's
+wires are estimated until the round's extraction.
+
+A third round, as a trial. The same ECO script ran a third round from
+``5_3_eco`` of this run, by hand and in a folder of its own: it split two
+clock nets, added and removed two tap delay buffers, and repaired hold to
++10.0 ps at FF on estimated wires with setup at +10.4 ps at SS, and left the
+slew pin, as expected from the above; 86 cells and 188 nets changed. It was
+stopped in its detailed route when memory ran short beside the release run
+(``release.rst``), so it has no extracted figures.
+.. list-table:: Own checks on the fifth run's layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat_timing``
+     - fail: setup -36.9 ps at SS in ``func`` (was -124.5 ps); hold -2.9,
+       -11.3 and -5.7 ps at SS, FF and TT in ``func``, -7.2, -16.3 and
+       -10.8 ps in ``shift``
+   * - ``clock_skew``
+     - fail: 138.6 ps at SS (was 160.9 ps); 92.0 ps at TT and 65.2 ps at FF
+       pass
+   * - ``clock_slew``
+     - fail: 78.6 ps at SS, at a leaf buffer inside tile 0
+   * - ``ir_drop``
+     - fail: 2.83% on VDD and 3.94% on VSS, both levels summed
+   * - ``idle_power_ratio``
+     - pass: 10.86 mW idle against 511.2 mW, 2.12%
+   * - scan shift, SLVT share (top 3.74%), utilization (both levels),
+       four-state reset
+     - pass
+
+The flat timing sessions at SS were first killed by the kernel for want of
+memory, while the release run and the trial round ran beside them, and
+ran again alone with one session at a time.
+
+The flat setup miss is no longer a slew problem. It runs from
+``u_spine_b.tile_cfg_wr_data[10]_reg``, clocked at 866.2 ps at SS, into tile
+15's ``write_data_t1[10]_reg``, clocked at 710.8 ps, so the capture comes
+155.4 ps before the launch. The fix is to derive the tile's port budgets from
+the measured arrivals and close the tile on them, which needs a new tile
+sign-off and a new top run.
