@@ -15,7 +15,9 @@ The block is not signed off. The tile passed sign-off on its layout of commit
 ``4319473``. The top layout of commit ``b3d999a`` is routed to GDS with no
 overflow and no router DRC, and passes sign-off's setup check at every corner,
 its comparison with the RTL, its crossing check, DRC, routing and LVS; the
-views of ``make handoff`` were last written from it. What it misses is listed in
+views of ``make handoff`` were last written from it. Release 1.0 is commit
+``a4f37a3``, whose ``make signoff`` from a clean checkout rebuilt this layout
+and gave the same figures. What it misses is listed in
 section Open items. A figure in these notes is of these two layouts unless it
 names another run.
 

@@ -340,6 +340,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,388
      - b3d999a
      - ``top_closure.rst``
+   * - release 1.0, ``make signoff`` from a clean checkout
+     - both
+     - sign-off: tile PASS, top OPEN; own checks 12 of 16
+     - +11.1 (top), +22.3 (tile)
+     - 0.00
+     - -3.1 (top)
+     - 0
+     - 0
+     - 6,388 (top)
+     - 9a8435f built, a4f37a3 signed off
+     - ``release.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

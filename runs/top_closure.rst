@@ -939,12 +939,39 @@ drives eight registers, seven within 20 um and
 wires are estimated until the round's extraction.
 
 A third round, as a trial. The same ECO script ran a third round from
-``5_3_eco`` of this run, by hand and in a folder of its own: it split two
-clock nets, added and removed two tap delay buffers, and repaired hold to
-+10.0 ps at FF on estimated wires with setup at +10.4 ps at SS, and left the
-slew pin, as expected from the above; 86 cells and 188 nets changed. It was
-stopped in its detailed route when memory ran short beside the release run
-(``release.rst``), so it has no extracted figures.
+``5_3_eco`` of this run, by hand, with four threads and in a folder of its
+own. The first attempt was stopped in its detailed route when memory ran
+short beside the release run (``release.rst``); the second ran alone. The
+round split two clock nets (the cosine factor's leaf again, 65.8 ps, and a
+tap 32 net at 57.9 ps), added and removed two tap delay buffers, repaired
+hold to +10.0 ps at FF with setup at +10.4 ps at SS on estimated wires, and
+changed 86 cells and 188 nets, routed in one session with no violation.
+Extracted:
+
+.. list-table:: Trial third round (ps)
+   :header-rows: 1
+
+   * - Figure
+     - After two rounds
+     - After the trial round
+   * - setup WNS at SS
+     - +11.1
+     - +4.1
+   * - hold WNS at FF
+     - -3.1 (1 endpoint)
+     - -18.3 (TNS -129.2, worst ``u_loop_hub.octant_compare[0]_reg``)
+   * - hold WNS at TT
+     - +4.6
+     - -5.0
+   * - slew pins
+     - 1
+     - 1 (``wire28273/A``, unchanged)
+
+A round that moves the clock tree ends on estimated clock wires, and its
+extraction moves hold by more than the round repaired, as in the third run's
+trial. A last round that leaves the tree alone and repairs hold and slew
+only, and reroutes a net that stays over its slew limit, is the next change
+to the flow; it has not been run.
 .. list-table:: Own checks on the fifth run's layout
    :header-rows: 1
 
