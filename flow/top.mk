@@ -165,7 +165,7 @@ TOP_COMMON = flow/open.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(TOP_VIEWS)
 top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place \
-  top-cts top-global-route top-route top-eco-1 top-eco top-final top-gds
+  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-final top-gds
 
 top: top-gds
 
@@ -251,9 +251,21 @@ top-eco: top-eco-1
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco.spef) \
 	  && $(call top_eco_openroad,flow/top/eco_report.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_ROUNDS='5_3_eco_1 5_3_eco')"
 
-top-final: top-eco
+# a last round, on the wires of the second, that changes no part of the clock tree but a leaf driver's place, at
+# every corner, in passes while its extracted figures still miss (flow/top/eco_last.sh)
+TOP_ECO_PASSES ?= 3
+TOP_ECO_LAST_INPUTS = flow/top/eco_last.sh flow/top/extract.tcl flow/top/eco_last.tcl flow/top/eco_steps.tcl \
+  flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl flow/top/long_nets.tcl \
+  $(TOP_COMMON) $(TOP_RCX_RULES)
+top-eco-3: top-eco
+	$(STAGE) $(TOP) 5_3_eco_3 "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt" \
+	  "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/reports/5_3_eco_summary.rpt $(TOP_ECO_LAST_INPUTS)" \
+	  $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
+	  FLOW_ECO_PASSES=$(TOP_ECO_PASSES) FLOW_ECO_ROUTE_SESSIONS=$(TOP_ECO_ROUTE_SESSIONS) flow/top/eco_last.sh
+
+top-final: top-eco-3
 	$(STAGE) $(TOP) 6_final "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef" \
-	  "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_3_eco_summary.rpt \
+	  "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt \
 	  flow/top/final.tcl flow/top/net_classes.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
 	  $(call top_stage_openroad,$(TOP_FINAL_ENV),flow/top/final.tcl)
 

@@ -1,7 +1,7 @@
 # functional constraints, with the test controls held as sign-off holds them
 set ::clock_tree_built 1
 source flow/open.tcl
-flow_open 5_3_eco
+flow_open 5_3_eco_3
 set_propagated_clock [all_clocks]
 
 # fill and supplies
@@ -76,7 +76,7 @@ dict for {tag count} [dict get $figures vt] {
   lappend lines [format "vt %-2s        %d (%.1f %%)" $tag $count [expr {100.0 * $count / max(1, [dict get $figures cells])}]]
 }
 lappend lines [format "overflow     %d" [stage_figure 5_1_global_route overflow]]
-lappend lines [format "drc          %d" [stage_figure 5_3_eco drc]]
+lappend lines [format "drc          %d" [stage_figure 5_3_eco_3 drc]]
 lappend lines [format "antennas     %d" $antennas]
 foreach scene $::env(FLOW_CORNERS) {
   lappend lines [format "setup wns %-2s %.1f ps" $scene [slack $scene max]]
