@@ -179,12 +179,19 @@ tile-gds: tile-final
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_VIEWS := lef SS FF TT
 tile-abstract: $(addprefix tile-abstract-,$(TILE_VIEWS))
+# transition at the tile's clock pin from the top's tile clock gate (an ICGx4), as the top's routed layout of the
+# fifth closure run gave it at SS, TT and FF (45.5, 30.7 and 23.0 ps); the top's final stage checks its own against it
+TILE_CLOCK_PIN_SLEW_PS_SS := 46
+TILE_CLOCK_PIN_SLEW_PS_TT := 31
+TILE_CLOCK_PIN_SLEW_PS_FF := 23
 tile-abstract-%: private FLOW_ABSTRACT = $*
 tile-abstract-%: private FLOW_CORNERS = $(if $(filter lef,$*),SS,$*)
+tile-abstract-%: private FLOW_CLOCK_PIN_SLEW_PS = $(TILE_CLOCK_PIN_SLEW_PS_$*)
 tile-abstract-%: tile-final
 	@$(STAGE) $(TILE) 7_abstract_$* "$(TILE_ABSTRACT)/$(TILE)$(if $(filter lef,$*),.lef,_$*.lib)" \
 	  "$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/abstract.tcl $(TILE_COMMON)" \
-	  $(call tile_openroad,$(STAGE_THREADS),flow/tile/abstract.tcl)
+	  $(call stage_env,$(TILE_FLOW_ENV) FLOW_CLOCK_PIN_SLEW_PS) $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) \
+	  flow/tile/abstract.tcl
 
 # placement picture, registers coloured by unit
 tile-image: tile-place

@@ -205,7 +205,7 @@ TOP_CTS_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_C
 TOP_ROUTE_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_MIN_ROUTING_LAYER FLOW_LAYER_ADJUSTMENT FLOW_ANTENNA_ITERATIONS FLOW_HOLD_MARGIN_PS \
   FLOW_LONG_NET_LENGTH FLOW_CLOCK_DELAY_BUFFER
 TOP_DETAIL_ROUTE_ENV := $(TOP_ROUTE_ENV) FLOW_ROUTE_ITERATIONS
-TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE
+TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_TILE_CLOCK_SLEW_PS
 TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_CLOCK_SLEW_PS
 top_stage_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(1)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(2)
 
@@ -231,8 +231,8 @@ top_eco_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) $(2) $(OPENR
 TOP_ECO_ROUTE_SESSIONS ?= 4
 top_eco_route = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_ECO_TO=$(1) flow/retry.sh $(TOP_ECO_ROUTE_SESSIONS) \
   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/eco_route.tcl
-TOP_ECO_INPUTS = flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl \
-  flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)
+TOP_ECO_INPUTS = flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/eco_route.tcl flow/retry.sh \
+  flow/top/clock.tcl flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)
 # two rounds, each a stage, the second on the wires that the first routed, since the first repairs its own new nets
 # on estimates
 top-eco-1: top-route
@@ -245,11 +245,11 @@ top-eco-1: top-route
 
 top-eco: top-eco-1
 	$(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt" \
-	  "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef flow/top/eco_report.tcl $(TOP_ECO_INPUTS)" \
+	  "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef flow/top/eco_summary.tcl $(TOP_ECO_INPUTS)" \
 	  bash -c "$(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_3_eco_1 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_1.spef FLOW_ECO_TO=5_3_eco) \
 	  && $(call top_eco_route,5_3_eco) \
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco.spef) \
-	  && $(call top_eco_openroad,flow/top/eco_report.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_ROUNDS='5_3_eco_1 5_3_eco')"
+	  && $(call top_eco_openroad,flow/top/eco_summary.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_3_eco FLOW_ECO_EARLIER=$(TOP_BUILD)/reports/5_3_eco_1_changes.rpt)"
 
 # a last round, on the wires of the second, that changes no part of the clock tree but a leaf driver's place, at
 # every corner, in passes while its extracted figures still miss (flow/top/eco_last.sh)
@@ -263,6 +263,7 @@ top-eco-3: top-eco
 	  $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
 	  FLOW_ECO_PASSES=$(TOP_ECO_PASSES) FLOW_ECO_ROUTE_SESSIONS=$(TOP_ECO_ROUTE_SESSIONS) flow/top/eco_last.sh
 
+top-final: private FLOW_TILE_CLOCK_SLEW_PS = $(TILE_CLOCK_PIN_SLEW_PS_SS)
 top-final: top-eco-3
 	$(STAGE) $(TOP) 6_final "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef" \
 	  "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt \

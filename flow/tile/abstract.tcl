@@ -16,12 +16,16 @@ if {$view eq "lef"} {
   flow_read_sdc
   write_timing_model -library_name ${top}_$view -cell_name $top $build/abstract/${top}_$view.lib
 
-  # clock arrival at the tile's registers from its clock pin, midway between early and late, with the port's
-  # driver as in the tile's own sign-off, for the top's clock tree to match its registers to. The view's scalar
-  # clock tree paths leave out the driver's slew: in place the registers came up to 134 ps later than they give.
-  unset ::abstract_view
-  flow_read_sdc
-  set_propagated_clock [all_clocks]
+  # Clock arrival at the tile's registers from its clock pin, midway between early and late, for the top's clock
+  # tree to match its registers to. The pin gets the transition that the top's tile clock gate delivers there and
+  # no driver: the top's own arrival at the pin already holds the gate's delay. With the sign-off's driver (a BUFx2)
+  # the view gave a mean of 314.9 ps at SS, and flat timing of the fifth closure run then found the top's registers
+  # clocked about 50 ps after the tiles' at SS.
+  set ports [get_ports -quiet clk]
+  if {[llength $ports] != 1} {
+    utl::error FLW 142 "$top has no clock port clk"
+  }
+  set_input_transition $::env(FLOW_CLOCK_PIN_SLEW_PS) $ports
   set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set early [get_property $pin arrival_min_rise]

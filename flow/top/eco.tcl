@@ -6,6 +6,7 @@ source flow/open.tcl
 source flow/top/clock.tcl
 source flow/top/eco_clock.tcl
 source flow/top/long_nets.tcl
+source flow/top/eco_steps.tcl
 flow_open $::env(FLOW_ECO_FROM)
 # a routing session that stopped on a pin without access left this for the next one; this round starts afresh
 file delete -force $::build/$::env(FLOW_ECO_TO)_retry.odb
@@ -20,20 +21,7 @@ foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $::env(FLOW_ECO_SPEF)
 }
 
-proc figures {} {
-  set lines {}
-  foreach scene $::env(FLOW_CORNERS) {
-    lappend lines [format "setup wns %-2s %.1f ps" $scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]]
-    lappend lines [format "setup tns %-2s %.1f ps" $scene [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]]
-    lappend lines [format "hold wns %-2s  %.1f ps" $scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
-    lappend lines [format "hold tns %-2s  %.1f ps" $scene [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
-  }
-  lappend lines [format "slew pins    %d" [sta::max_slew_violation_count]]
-  lappend lines [format "cap pins     %d" [sta::max_capacitance_violation_count]]
-  return $lines
-}
-
-set start [figures]
+set start [eco_figures]
 puts "before the ECO\n[join $start \n]"
 report_checks -scenes SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/$::env(FLOW_ECO_TO)_start_setup_SS.rpt
 report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $reports/$::env(FLOW_ECO_TO)_start_hold_FF.rpt
@@ -42,20 +30,8 @@ report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $repor
 global_route -start_incremental
 
 # cells and nets as routed, to find afterwards what changed
+lassign [eco_snapshot] cells connections
 set block [ord::get_db_block]
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set connections [$net getName] [net_pins $net]
-}
 
 # clock drivers, then tap delays
 lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized clock_lines
@@ -82,64 +58,13 @@ repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(
 # The resizer's setup guard stopped hold repair at the input bank (-71 ps at FF after the clock tree stage's repair)
 # although those paths keep hundreds of ps of setup slack, so a second pass lifts the guard.
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES) -allow_setup_violations
-set repaired [figures]
+set repaired [eco_figures]
 puts "after the repair, changed nets on estimated wires\n[join $repaired \n]"
 
-# only new and resized cells are legalized, every other cell keeps its routed place
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of the nets whose pins changed, moved or were resized are taken off
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $moved [[$iterm getInst] getName]]} {
-      set changed 1
-    }
-  }
-  if {!$changed} continue
-  incr rerouted
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "cells new, moved or resized: [dict size $moved], nets to route again: $rerouted"
-
-set long_nets [mark_long_nets $::env(FLOW_LONG_NET_LENGTH)]
-utl::teeStringBegin
-global_route -end_incremental -verbose
-set text [utl::teeStringEnd]
-restore_long_nets $long_nets
-set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $text]
-if {$totals eq ""} {
-  utl::error FLW 101 "the incremental global route printed no usage table with a total overflow"
-}
-set overflow [lindex $totals end]
-if {$overflow > 0} {
-  utl::error FLW 102 "the incremental global route left an overflow of $overflow"
-}
+eco_legalize $cells
+lassign [eco_take_off_changed $cells $connections] changed_cells rerouted
+puts "cells new, moved or resized: $changed_cells, nets to route again: $rerouted"
+lassign [eco_route_incremental] overflow routed
 
 # the report's figures so far; the routing session adds its violation and antenna counts
 set handle [open $reports/$::env(FLOW_ECO_TO)_changes.rpt w]
@@ -167,7 +92,7 @@ puts $handle ""
 puts $handle "clock gates delayed for the setup of their registers (ps, delay buffers)"
 puts $handle [join $skew_lines \n]
 puts $handle "skew delay buffers added $skewed"
-puts $handle "cells new, moved or resized [dict size $moved]"
+puts $handle "cells new, moved or resized $changed_cells"
 puts $handle "nets routed again $rerouted"
 puts $handle [format "overflow     %d" $overflow]
 close $handle

@@ -11,9 +11,14 @@ proc delay_step {scene} {
   return [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
 }
 
-# the clock gate above a register, through clock buffers, or NULL
+# the clock gate above a register, through clock buffers, or NULL; a tile, whose timing view gives its inputs setup
+# checks as a register's, has no CLK pin and gets NULL
 proc register_gate {inst} {
-  set net [[$inst findITerm CLK] getNet]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    return NULL
+  }
+  set net [$clock getNet]
   while {$net ne "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {

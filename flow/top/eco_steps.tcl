@@ -1,6 +1,5 @@
-# Steps of an ECO round on a routed database that keeps the wires of every net it leaves alone. The last round
-# (eco_last.tcl) is built from them. The first two rounds (eco.tcl) carry the same steps inline; they move onto these
-# procedures when those rounds next run, since any change to eco.tcl runs both again.
+# Steps of an ECO round on a routed database that keeps the wires of every net it leaves alone, for the first two
+# rounds (eco.tcl) and the last (eco_last.tcl).
 
 # worst and total slack at each loaded corner, and the slew and capacitance violation counts
 proc eco_figures {} {

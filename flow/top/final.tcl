@@ -75,6 +75,15 @@ lappend lines [format "cell area    %.1f um2" [dict get $figures area]]
 dict for {tag count} [dict get $figures vt] {
   lappend lines [format "vt %-2s        %d (%.1f %%)" $tag $count [expr {100.0 * $count / max(1, [dict get $figures cells])}]]
 }
+# transition at the tiles' clock pins, which the tiles' clock arrival views assume (flow/tile.mk)
+set tile_clock_slew 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(FLOW_MACRO)"]] {
+  if {[get_property $pin lib_pin_name] eq "clk"} {
+    set tile_clock_slew [expr {max($tile_clock_slew, [get_property $pin slew_max])}]
+  }
+}
+lappend lines [format "tile clock pin slew %.1f ps, the tile views assume %s ps at SS" $tile_clock_slew \
+  $::env(FLOW_TILE_CLOCK_SLEW_PS)]
 lappend lines [format "overflow     %d" [stage_figure 5_1_global_route overflow]]
 lappend lines [format "drc          %d" [stage_figure 5_3_eco_3 drc]]
 lappend lines [format "antennas     %d" $antennas]
