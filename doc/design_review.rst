@@ -74,8 +74,8 @@ specification now contains, and the test or run that covers it.
        passes the deck reads 1.33% and 1.38% there, but takes 27% of the M6
        and 18% of the M7 tracks over the tiles, and global route with it left
        setup at -92.5 ps against -52.2 ps, so the miss stays open after three
-       grids. The layouts of ``fec5ce1`` and ``b3d999a`` read the same
-       2.63% and 3.74%.
+       grids. The layouts of ``fec5ce1`` and ``b3d999a`` and the sixth closure
+       run's (flow of ``7a594f5``) read the same 2.63% and 3.74%.
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -99,7 +99,13 @@ specification now contains, and the test or run that covers it.
        116.5 ps at TT, misses, and 90.2 ps at FF. On the layout of
        ``b3d999a``: 138.6 ps at SS, a miss (722.2 ps at a tile 11 detector
        register, 860.7 ps at a spine A sum register), 92.0 ps at TT and
-       65.2 ps at FF.
+       65.2 ps at FF; after the last ECO stage (sixth closure run) 138.4 ps
+       at SS. The top's registers come about 50 ps after the tiles' there,
+       because the tile's register arrival was measured behind the sign-off's
+       ``BUFx2`` on its clock port, which the top does not have; measured with
+       the transition the top delivers at the pin and no driver, it is
+       42.4 ps earlier at SS. The flow measures it so from ``e34fe2d``, and a
+       top built on it is not yet signed off.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.
@@ -243,4 +249,5 @@ specification now contains, and the test or run that covers it.
        coverage at the top; 707.5 ps against 786.3 ps in isolation at SS
        (``runs/top_closure.rst``). The layout of this RTL (``b3d999a``,
        fifth closure run) meets setup at every corner at sign-off, +11.1 ps
-       at SS, where the layout before it missed by 32.2 ps.
+       at SS, where the layout before it missed by 32.2 ps; after the last
+       ECO stage (sixth closure run) +10.9 ps, with hold met as well.

@@ -12,14 +12,17 @@ AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
 The block is not signed off. The tile passed sign-off on its layout of commit
-``4319473``. The top layout of commit ``b3d999a`` is routed to GDS with no
-overflow and no router DRC, and passes sign-off's setup check at every corner,
-its comparison with the RTL, its crossing check, DRC, routing and LVS; the
-views of ``make handoff`` were last written from it. Release 1.0 is commit
-``a4f37a3``, whose ``make signoff`` from a clean checkout rebuilt this layout
-and gave the same figures. What it misses is listed in
-section Open items. A figure in these notes is of these two layouts unless it
-names another run.
+``4319473``. The top layout of the sixth closure run (RTL of ``b3d999a``, flow
+of ``7a594f5``) is routed to GDS with no overflow and no router DRC, and
+passes every check of sign-off but the static drop: setup and hold in both
+modes at every corner, slew, clock-pin slew and port skew, the comparison with
+the RTL, the crossing check, DRC, routing and LVS. The views of ``make
+handoff`` were last written from it. Release 1.0 is commit ``a4f37a3``, whose
+``make signoff`` from a clean checkout rebuilt the layout before it (fifth
+run, ``b3d999a``) and gave that layout's figures; the sixth has no release
+yet. What the block misses is listed in section Open items. A figure in these
+notes is of the tile's layout and the sixth run's unless it names another
+run.
 
 Hand-off views
 ==============
@@ -178,8 +181,8 @@ the south strip. The constraints hold every pin of both trees to a slew of
 The timing models give the clock insertion delay from each clock port to the
 registers as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The figures below are the rising-edge values of the models that ``make
-handoff`` wrote from the layout of ``b3d999a``, with the pin capacitance of
-the clock port.
+handoff`` wrote from the sixth run's layout, with the pin capacitance of the
+clock port.
 
 .. list-table:: Clock insertion delay at the ports, from the timing models
    :header-rows: 1
@@ -193,17 +196,17 @@ the clock port.
    * - ``clk``
      - SS
      - 446.2
-     - 841.4
+     - 841.2
      - 2.37
    * - ``clk``
      - TT
      - 340.5
-     - 625.3
+     - 625.2
      - 2.55
    * - ``clk``
      - FF
      - 280.4
-     - 502.2
+     - 502.0
      - 2.83
    * - ``hclk``
      - SS
@@ -229,7 +232,14 @@ edge at its clock pin at SS (mean 314.9 ps), as the tile's abstract stage of
 commit ``1ba2dc7`` records beside its views. Flat timing of both
 levels with the SDC's driver on ``clk`` placed every compute register between
 696.7 and 853.1 ps at SS (``make signoff`` at commit ``0110e14``, on a layout
-with the same cells and wires).
+with the same cells and wires). In place, behind the top's ``ICGx4`` tile
+clock gate, the pin sees 45.5 ps of transition at SS, and with that transition
+and no driver the tile's registers are clocked 239.0 to 301.4 ps after the
+edge at the pin (mean 272.5 ps). Flat timing of the fifth run's netlists put
+the tiles' registers between 722.2 and 801.3 ps at SS and the top's between
+764.7 and 860.7 ps, the top's about 50 ps later on average, which is the
+difference between the two figures (``runs/top_closure.rst``, sixth closure
+run).
 
 Port timing
 ===========
@@ -426,7 +436,7 @@ the sum to 2%.
      - 1.5%
      - 2.63% (18.4 mV, tile 9)
      - 3.74% (26.1 mV, tile 12)
-     - top sign-off of the ``b3d999a`` layout
+     - top sign-off of the sixth run's layout (same on ``b3d999a``)
    * - tile, pins to cells
      - 0.5%
      - 0.21% (1.44 mV)
@@ -477,16 +487,16 @@ Power
      - Power
      - Source
    * - full load
-     - 511.2 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.8 mW in the
+     - 511.1 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.8 mW in the
        top's own cells
-     - sign-off's power check of the ``b3d999a`` layout on the top
+     - sign-off's power check of the sixth run's layout on the top
        testbench's workload run, each tile at its own sign-off figure
    * - idle
-     - 10.86 mW, 2.12% of full load against a limit of 15%: 9.28 mW in the
-       top's own cells, 1.58 mW in the sixteen tiles, and 8.43 mW of the
+     - 10.85 mW, 2.12% of full load against a limit of 15%: 9.27 mW in the
+       top's own cells, 1.58 mW in the sixteen tiles, and 8.41 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the ``b3d999a`` layout
+       idle power check on the sixth run's layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -535,24 +545,20 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The top layout of ``b3d999a`` misses the following, each recorded in
-sign-off's pending list or in the project's own checks:
+The top layout of the sixth closure run misses the following, each recorded
+in sign-off's pending list or in the project's own checks:
 
-* Hold -3.1 ps at FF in both modes on one endpoint, from tile 3's
-  ``sym_data[3]`` pin into the output stage's register.
-* Slew over 320 ps on one pin, 342.3 ps at SS, on a repeated net routed on M4
-  and M5 instead of M6 and M7.
-* Clock-pin slew of 62.7 ps at TT on one register's clock pin against 60 ps.
-  Port skew passes.
-* In flat timing of both levels, setup -36.9 ps at SS in ``func`` mode from
-  spine B's write data into tile 15, whose register is clocked 155.4 ps
-  before the spine's, and hold down to -11.3 ps at FF in ``func`` mode and
-  -16.3 ps at FF in ``shift`` mode.
-* Clock skew across both levels of 138.6 ps at SS against 100 ps (92.0 ps at
-  TT and 65.2 ps at FF pass), and clock-tree slew up to 78.6 ps at SS inside
-  tile 0 against the constraints' 60 ps.
 * Static IR drop in the top of 2.63% on VDD and 3.74% on VSS against 1.5%, and
   2.83% and 3.94% for both levels against 2%.
+* In flat timing of both levels, setup -36.8 ps at SS in ``func`` mode from
+  spine B's write data into tile 15, whose register is clocked 155.4 ps
+  before the spine's, hold -2.4 ps at FF in ``func`` mode on an input port's
+  path and down to -16.3 ps at FF in ``shift`` mode.
+* Clock skew across both levels of 138.4 ps at SS against 100 ps (91.9 ps at
+  TT and 65.0 ps at FF pass), the top's registers about 50 ps after the
+  tiles' on average, and clock-tree slew up to 78.6 ps at SS inside tile 0
+  against the constraints' 60 ps. The flow now measures the tile's register
+  arrival as the top drives it; a top built on it is not yet signed off.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).

@@ -351,6 +351,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,388 (top)
      - 9a8435f built, a4f37a3 signed off
      - ``release.rst``
+   * - top, last ECO stage in two passes on the fifth run's routes
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only)
+     - +10.9
+     - 0.00
+     - +7.1
+     - 0
+     - 0
+     - 6,390
+     - 7a594f5
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.
