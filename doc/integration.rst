@@ -558,7 +558,9 @@ in sign-off's pending list or in the project's own checks:
   TT and 65.0 ps at FF pass), the top's registers about 50 ps after the
   tiles' on average, and clock-tree slew up to 78.6 ps at SS inside tile 0
   against the constraints' 60 ps. The flow now measures the tile's register
-  arrival as the top drives it; a top built on it is not yet signed off.
+  arrival as the top drives it; the top built on it (seventh closure run)
+  has the same sign-off verdict, flat setup -21.8 ps and skew 125.7 ps at
+  SS, and its views are not yet the hand-off's.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).

@@ -362,6 +362,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,390
      - 7a594f5
      - ``top_closure.rst``
+   * - top from synthesis, tile clock view as the top drives it
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only)
+     - +10.5
+     - 0.00
+     - +3.0
+     - 0
+     - 0
+     - 6,362
+     - e34fe2d (signed off from f0c423a)
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.
