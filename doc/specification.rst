@@ -959,6 +959,112 @@ tile's registers.
      - 500
      - eight-input adder in the spine
 
+Every minimum delay is 0 ps: a tile input may change at the tile's mean clock
+arrival, and a tile output is taken no earlier.
+
+The budgets were measured against the seventh closure run's routed and
+extracted top (tile clock pin arrival plus the tile's mean register arrival
+from its abstract, per tile; inputs: latest arrival at SS and earliest at FF;
+outputs: the part of the cycle that the top takes after the pin, at SS):
+
+.. list-table:: Tile ports against the top, seventh closure run (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Latest arrival, SS
+     - Earliest arrival, FF
+     - Budget (max)
+   * - ``cfg_wr_data``
+     - 512
+     - 707
+     - -6
+     - 450
+   * - ``cfg_wr_addr``, ``cfg_wr_en``, ``cfg_commit``
+     - 144
+     - 663
+     - 9
+     - 450
+   * - ``phs_base``, ``phs_step``, ``phs_scale``
+     - 1,024
+     - 647
+     - -5
+     - 450
+   * - ``win_data``, ``win_valid``
+     - 1,360
+     - 606
+     - -26
+     - 450
+   * - ``scan_in``
+     - 16
+     - 586
+     - 0
+     - 450
+   * - ``rst_n``
+     - 16
+     - 219
+     - -15
+     - 300
+
+.. list-table:: Tile outputs against the top, seventh closure run (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Taken by the top, SS
+     - Budget (max)
+   * - ``sym_data``
+     - 1,024
+     - 489
+     - 500
+   * - ``sym_valid``
+     - 64
+     - 583
+     - 500
+   * - ``ted_sum``
+     - 640
+     - 730
+     - 500
+   * - ``ted_valid``
+     - 16
+     - 550
+     - 500
+   * - ``scan_out``
+     - 16
+     - 515
+     - 500
+
+The top delivers the broadcast inputs 136 to 257 ps after their budget and
+takes up to 230 ps more than the budget after the detector sums, while the
+tile's own paths from and to those pins are short: the tile's registers take
+every input in the first stage and drive every output from a register, so the
+combined paths met in that run everywhere but one, which flat timing found
+21.8 ps short at SS (spine B's write data into the tiles' write register). That
+miss came from the tile's timing views, not the budgets, as the next section
+gives. The budgets were not raised to these arrivals in the eighth closure run:
+the arrivals are the top's response to the views that it was repaired against,
+and those views change in that run, so the budgets are derived again from the
+eighth run's arrivals, and the flat run across both levels remains the check of
+the combined paths.
+
+Tile timing views
+-----------------
+
+``write_timing_model`` gives each tile data pin's setup and hold checks as
+scalars, taken at the transition on the pin in the session that writes them.
+A slow transition delays the data inside the tile, so a setup check taken at an
+ideal edge is optimistic for a pin that the top drives slowly: the seventh
+closure run's view gave ``cfg_wr_data[10]`` a setup check of -113.7 ps at SS,
+the top drove the pin at 178 ps, and flat timing found that path 64 ps worse
+than the top's own timing did. Each Liberty view is therefore written twice
+from the routed tile, one corner a session: with every data input at 150 ps for
+the setup checks and at an ideal edge for the hold checks, and the two are
+joined with a ``max_transition`` of 150 ps on every data pin, so that the top
+keeps its drive within the range where the setup checks hold (the seventh run
+drove 851 of its 3,136 tile data pins above 150 ps at SS, the slowest at
+287 ps). The block's own integration views are written the same way, at the
+same transition.
+
 Power
 =====
 

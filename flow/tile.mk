@@ -78,6 +78,12 @@ TILE_CLOCK_LAYER := M5
 TILE_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(TILE_TAG)
 TILE_CTS_BUFFERS = BUFx12_ASAP7_75t_$(TILE_TAG) BUFx8_ASAP7_75t_$(TILE_TAG)
 TILE_HOLD_MARGIN_PS ?= 10
+# clock-gate balancing (flow/tile/clock_gates.tcl): delay buffer and its delay at SS, and the slew that the clock
+# drivers are sized for on the placement's wire estimate, below the specification's 60 ps at every tree pin since
+# the routed wires add to it (the seventh closure run's tile read 78.6 ps at SS at a leaf buffer's input)
+TILE_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_$(TILE_TAG)
+TILE_CLOCK_DELAY_STEP_PS := 21
+TILE_CLOCK_SLEW_PS := 45
 
 # routing, fill and extraction
 TILE_LAYER_ADJUSTMENT ?= 0.25
@@ -97,6 +103,9 @@ tile-% check-tile: private FLOW_CLOCK_LAYER = $(TILE_CLOCK_LAYER)
 tile-% check-tile: private FLOW_CTS_ROOT_BUFFER = $(TILE_CTS_ROOT_BUFFER)
 tile-% check-tile: private FLOW_CTS_BUFFERS = $(TILE_CTS_BUFFERS)
 tile-% check-tile: private FLOW_HOLD_MARGIN_PS = $(TILE_HOLD_MARGIN_PS)
+tile-% check-tile: private FLOW_CLOCK_DELAY_BUFFER = $(TILE_CLOCK_DELAY_BUFFER)
+tile-% check-tile: private FLOW_CLOCK_DELAY_STEP_PS = $(TILE_CLOCK_DELAY_STEP_PS)
+tile-% check-tile: private FLOW_CLOCK_SLEW_PS = $(TILE_CLOCK_SLEW_PS)
 tile-% check-tile: private FLOW_LAYER_ADJUSTMENT = $(TILE_LAYER_ADJUSTMENT)
 tile-% check-tile: private FLOW_ROUTE_ITERATIONS = $(TILE_ROUTE_ITERATIONS)
 tile-% check-tile: private FLOW_FILL_CELLS = $(TILE_FILL_CELLS)
@@ -106,7 +115,8 @@ TILE_COMMON = flow/open.tcl $(TILE_FUNC_SDC) /opt/signoff/sdc.tcl
 tile_openroad = $(call stage_env,$(TILE_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 # settings of the back-end stages besides those of every stage, kept out of the earlier stages' hashes
-TILE_CTS_ENV := FLOW_SCAN_ENABLE FLOW_PORT_BUFFER FLOW_CLOCK_LAYER FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_HOLD_MARGIN_PS
+TILE_CTS_ENV := FLOW_SCAN_ENABLE FLOW_PORT_BUFFER FLOW_CLOCK_LAYER FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_HOLD_MARGIN_PS \
+  FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_DELAY_STEP_PS FLOW_CLOCK_SLEW_PS
 TILE_GLOBAL_ROUTE_ENV := FLOW_SCAN_ENABLE FLOW_LAYER_ADJUSTMENT FLOW_HOLD_MARGIN_PS
 TILE_ROUTE_ENV := FLOW_SCAN_ENABLE FLOW_ROUTE_ITERATIONS
 TILE_FINAL_ENV := FLOW_SCAN_ENABLE FLOW_FILL_CELLS FLOW_RCX_RULES
@@ -149,7 +159,7 @@ tile-place: tile-global-place
 
 tile-cts: tile-place
 	@$(STAGE) $(TILE) 4_cts "$(TILE_BUILD)/4_cts.odb" \
-	  "$(TILE_BUILD)/3_2_place.odb flow/tile/cts.tcl $(TILE_COMMON)" \
+	  "$(TILE_BUILD)/3_2_place.odb flow/tile/cts.tcl flow/tile/clock_gates.tcl flow/clock_tree.tcl $(TILE_COMMON)" \
 	  $(call tile_stage_openroad,$(TILE_CTS_ENV),flow/tile/cts.tcl)
 
 tile-global-route: tile-cts
@@ -184,13 +194,18 @@ tile-abstract: $(addprefix tile-abstract-,$(TILE_VIEWS))
 TILE_CLOCK_PIN_SLEW_PS_SS := 46
 TILE_CLOCK_PIN_SLEW_PS_TT := 31
 TILE_CLOCK_PIN_SLEW_PS_FF := 23
+# slowest transition that the top may deliver at a data pin, at every corner: the views' setup checks are taken at
+# it and their data pins carry it as max_transition; the seventh closure run's top drove half of the pins above 112 ps
+# at SS and the slowest at 287 ps
+TILE_DATA_PIN_SLEW_PS := 150
 tile-abstract-%: private FLOW_ABSTRACT = $*
 tile-abstract-%: private FLOW_CORNERS = $(if $(filter lef,$*),SS,$*)
 tile-abstract-%: private FLOW_CLOCK_PIN_SLEW_PS = $(TILE_CLOCK_PIN_SLEW_PS_$*)
+tile-abstract-%: private FLOW_DATA_PIN_SLEW_PS = $(TILE_DATA_PIN_SLEW_PS)
 tile-abstract-%: tile-final
 	@$(STAGE) $(TILE) 7_abstract_$* "$(TILE_ABSTRACT)/$(TILE)$(if $(filter lef,$*),.lef,_$*.lib)" \
-	  "$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/abstract.tcl $(TILE_COMMON)" \
-	  $(call stage_env,$(TILE_FLOW_ENV) FLOW_CLOCK_PIN_SLEW_PS) $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) \
+	  "$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/abstract.tcl flow/merge_views.py \
+	  $(TILE_COMMON)" $(call stage_env,$(TILE_FLOW_ENV) FLOW_CLOCK_PIN_SLEW_PS FLOW_DATA_PIN_SLEW_PS) $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) \
 	  flow/tile/abstract.tcl
 
 # placement picture, registers coloured by unit

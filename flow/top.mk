@@ -11,7 +11,8 @@ TOP_VT ?= LVT RVT
 # slvt only for timing repair, at most 28% of the cells
 TOP_REPAIR_VT ?= SLVT
 TOP_TAG = $(call vt_tag,$(word 1,$(TOP_VT)))
-TOP_THREADS ?= 8
+# threads of every top stage; a run repeats exactly only at the same count (12 from the eighth closure run, 8 before)
+TOP_THREADS ?= 12
 
 # tile views
 TOP_MACRO := tr_tile
@@ -84,6 +85,10 @@ TOP_CLOCK_GATE_FANOUT := 32
 TOP_HOLD_MARGIN_PS ?= 10
 # clock drivers resized in the ECO above this slew at SS, 5 ps inside the constraints' limit for the rerouted wires
 TOP_CLOCK_SLEW_PS := 55
+# the specification's limit on the spread of clock arrivals over the registers of both levels, and the margin that
+# the ECO's useful skew keeps from it
+TOP_SKEW_LIMIT_PS := 100
+TOP_SKEW_MARGIN_PS := 10
 
 # routing, signals and clocks up to M7, M8 and M9 left to the grid
 TOP_CLOCK_MIN_ROUTING_LAYER := M6
@@ -151,6 +156,8 @@ top-%: private FLOW_CTS_BUFFERS = $(TOP_CTS_BUFFERS)
 top-%: private FLOW_CLOCK_GATE_FANOUT = $(TOP_CLOCK_GATE_FANOUT)
 top-%: private FLOW_HOLD_MARGIN_PS = $(TOP_HOLD_MARGIN_PS)
 top-%: private FLOW_CLOCK_SLEW_PS = $(TOP_CLOCK_SLEW_PS)
+top-%: private FLOW_SKEW_LIMIT_PS = $(TOP_SKEW_LIMIT_PS)
+top-%: private FLOW_SKEW_MARGIN_PS = $(TOP_SKEW_MARGIN_PS)
 top-%: private FLOW_CLOCK_MIN_ROUTING_LAYER = $(TOP_CLOCK_MIN_ROUTING_LAYER)
 top-%: private FLOW_LONG_NET_LENGTH = $(TOP_LONG_NET_LENGTH)
 top-%: private FLOW_LAYER_ADJUSTMENT = $(TOP_LAYER_ADJUSTMENT)
@@ -161,7 +168,7 @@ top-%: private FLOW_RCX_RULES = $(TOP_RCX_RULES)
 top-%: private FLOW_GRID_LAYER_RESISTANCE = $(TOP_GRID_LAYER_RESISTANCE)
 
 TOP_VIEWS = $(TOP_MACRO_LEF) $(foreach corner,SS FF TT,$(call top_macro_lib,$(corner)) $(TOP_ABSTRACT)/$(TOP_MACRO)_$(corner)_clock.txt)
-TOP_COMMON = flow/open.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(TOP_VIEWS)
+TOP_COMMON = flow/open.tcl flow/clock_tree.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(TOP_VIEWS)
 top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place \
@@ -206,7 +213,8 @@ TOP_ROUTE_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_MIN_ROUTING_LAYER FLOW_LAYER_ADJUST
   FLOW_LONG_NET_LENGTH FLOW_CLOCK_DELAY_BUFFER
 TOP_DETAIL_ROUTE_ENV := $(TOP_ROUTE_ENV) FLOW_ROUTE_ITERATIONS
 TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_TILE_CLOCK_SLEW_PS
-TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_CLOCK_SLEW_PS
+TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_CLOCK_SLEW_PS FLOW_SKEW_LIMIT_PS \
+  FLOW_SKEW_MARGIN_PS
 top_stage_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(1)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(2)
 
 top-cts: top-place

@@ -14,7 +14,23 @@ if {$view eq "lef"} {
   # the port budgets are measured again on the extracted tree
   read_spef $build/6_final.spef
   flow_read_sdc
-  write_timing_model -library_name ${top}_$view -cell_name $top $build/abstract/${top}_$view.lib
+  # write_timing_model gives each data pin's setup and hold checks as scalars at the transition on the pin: the view
+  # is written once with the slowest transition that the top may deliver, for the setup checks, and once with an
+  # ideal edge, for the hold checks, and merge_views.py joins them and gives the data pins that transition as their
+  # max_transition. A view from an ideal edge alone gave cfg_wr_data[10] a setup check of -113.7 ps at SS, where the
+  # seventh closure run's top drove the pin at 178 ps and flat timing found the path 64 ps worse than the view did.
+  set data_inputs [all_inputs -no_clocks]
+  set slowest $::env(FLOW_DATA_PIN_SLEW_PS)
+  set_input_transition $slowest $data_inputs
+  write_timing_model -library_name ${top}_$view -cell_name $top $build/abstract/${top}_${view}_setup.lib
+  set_input_transition 0 $data_inputs
+  write_timing_model -library_name ${top}_$view -cell_name $top $build/abstract/${top}_${view}_hold.lib
+  if {[catch {exec python3 flow/merge_views.py $build/abstract/${top}_${view}_setup.lib \
+      $build/abstract/${top}_${view}_hold.lib $slowest clk $build/abstract/${top}_$view.lib} message]} {
+    utl::error FLW 143 "merging the $view views failed: $message"
+  }
+  puts $message
+  file delete $build/abstract/${top}_${view}_setup.lib $build/abstract/${top}_${view}_hold.lib
 
   # Clock arrival at the tile's registers from its clock pin, midway between early and late, for the top's clock
   # tree to match its registers to. The pin gets the transition that the top's tile clock gate delivers there and

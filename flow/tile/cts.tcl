@@ -37,6 +37,37 @@ unset_case_analysis [get_ports $scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock gates balanced to one another in two passes (clock_gates.tcl), then clock drivers sized for the tree's slew
+source flow/clock_tree.tcl
+source flow/tile/clock_gates.tcl
+set gate_lines {}
+foreach pass {1 2} {
+  lassign [balance_clock_gates $::env(FLOW_CLOCK_DELAY_STEP_PS)] added lines
+  lappend gate_lines "pass $pass: $added delay buffers" {*}$lines ""
+  detailed_placement
+  estimate_parasitics -placement
+}
+set groups [gate_groups]
+set times [concat {*}[dict values $groups]]
+lappend gate_lines [format "registers %d, mean %.1f ps, least %.1f ps, most %.1f ps at %s after balancing" [llength $times] \
+  [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lindex $::env(FLOW_CORNERS) 0]]
+lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized size_lines
+lappend gate_lines "" "clock drivers sized for $::env(FLOW_CLOCK_SLEW_PS) ps: $resized" {*}$size_lines
+# a net still over the slew with its largest driver has its farther half of sinks moved to a copy of the driver
+# (the ungated registers' net kept 64.7 ps with a BUFx24 on the first trial of this step)
+lassign [split_clock_nets $::env(FLOW_CLOCK_SLEW_PS)] split split_lines
+lappend gate_lines "" "clock nets split: $split" {*}$split_lines
+detailed_placement
+estimate_parasitics -placement
+lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized size_lines
+lappend gate_lines "" "clock drivers sized again: $resized" {*}$size_lines
+detailed_placement
+estimate_parasitics -placement
+set handle [open $reports/4_cts_gates.rpt w]
+puts $handle [join $gate_lines \n]
+close $handle
+puts [join $gate_lines \n]
+
 # setup, then hold at a margin that keeps setup
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -setup_margin $::env(FLOW_SETUP_MARGIN_PS)

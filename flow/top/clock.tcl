@@ -1,22 +1,4 @@
-# clock arrival at a pin, midway between early and late, in ps
-proc clock_arrival {pin scene} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $scene && [string match "*(clock prop)*" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {$times eq ""} {
-    utl::error FLW 78 "no propagated clock reaches [get_full_name $pin] at $scene"
-  }
-  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
-}
+source flow/clock_tree.tcl
 
 # the tile's insertion delay: the mean clock arrival at its registers, midway between early and late, that the
 # tile's abstract stage measured with the clock port's driver beside each Liberty view. The view's own clock tree
@@ -39,8 +21,24 @@ proc tile_latency {scene} {
   return $mean
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+# one figure (mean, least or most) of the tile's register clock arrival from its clock pin at a corner, from the
+# file that the tile's abstract stage wrote beside its Liberty view
+proc tile_arrival {scene field} {
+  set views [lsearch -all -inline $::env(FLOW_LIB_$scene) */$::env(FLOW_MACRO)_*.lib]
+  if {[llength $views] != 1} {
+    utl::error FLW 144 "expected one Liberty view of $::env(FLOW_MACRO) at $scene, found [llength $views]"
+  }
+  set path "[file rootname [lindex $views 0]]_clock.txt"
+  if {![file exists $path]} {
+    utl::error FLW 145 "$path, the tile's register clock arrival at $scene, does not exist"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp "register_arrival_ps .*\\m$field (\[-0-9.\]+)" $text -> value]} {
+    utl::error FLW 146 "$path gives no $field register arrival"
+  }
+  return $value
 }
 
 proc clock_sinks {net} {
@@ -191,50 +189,6 @@ proc balance_taps {} {
       [join [lmap scene $::env(FLOW_CORNERS) {format %9.1f [dict get $gaps $scene]}] " "] $best_error]
   }
   return [list $added $removed $tap_lines]
-}
-
-# clock drivers whose sinks see more than the given slew at any corner loaded, each taken one size up until it
-# meets it or has no larger size, and left to the legalizer; returns the count and the report lines
-proc size_clock_drivers {limit} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set sizes {BUF {x2 x3 x4 x5 x6f x8 x10 x12f x16f x24} ICG {x2 x3 x4 x5 x6p67DC x8DC}}
-  set resized 0
-  set lines [list [format "%-40s %-24s %-24s %9s %9s" net from to before after]]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    if {$driver eq "NULL" || $sinks eq ""} continue
-    set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
-    if {$slew <= $limit} continue
-    set first [[$driver getMaster] getName]
-    if {![regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_(.*)$} $first -> family size suffix]} continue
-    set before $slew
-    set ladder [dict get $sizes $family]
-    set untouchable [$driver isDoNotTouch]
-    $driver setDoNotTouch 0
-    for {set step [expr {[lsearch -exact $ladder $size] + 1}]} {$step > 0 && $step < [llength $ladder] && $slew > $limit} {incr step} {
-      set master [$db findMaster $family[lindex $ladder $step]_$suffix]
-      if {$master eq "NULL"} continue
-      $driver swapMaster $master
-      set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
-    }
-    $driver setDoNotTouch $untouchable
-    if {[[$driver getMaster] getName] ne $first} {
-      $driver setPlacementStatus PLACED
-      incr resized
-    }
-    lappend lines [format "%-40s %-24s %-24s %9.1f %9.1f" [$net getName] $first [[$driver getMaster] getName] $before $slew]
-  }
-  return [list $resized $lines]
 }
 
 # supplies, with the cells not to be touched (tree buffers, their delay buffers and split copies) released for the

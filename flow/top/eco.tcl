@@ -43,6 +43,8 @@ puts "clock nets split $split"
 # that by -42 to +45 ps on the first full-size run, so the taps are balanced again on the extracted wires.
 lassign [balance_taps] added removed tap_lines
 puts "tap delay buffers added $added, removed $removed"
+lassign [balance_leaves] leaf_added leaf_lines
+puts "leaf delay buffers added $leaf_added"
 
 # useful skew at clock gates whose registers capture the worst setup paths
 # The loop hub's product registers missed setup by 38.8 ps at SS with their launch 113 ps later than their capture,
@@ -88,6 +90,10 @@ puts $handle [format "%-16s %9s %7s %s %9s" tap registers buffers \
 puts $handle [join $tap_lines \n]
 puts $handle ""
 puts $handle "tap delay buffers added $added, removed $removed"
+puts $handle ""
+puts $handle "leaf clock buffers delayed towards the tiles' registers (ps)"
+puts $handle [join $leaf_lines \n]
+puts $handle "leaf delay buffers added $leaf_added"
 puts $handle ""
 puts $handle "clock gates delayed for the setup of their registers (ps, delay buffers)"
 puts $handle [join $skew_lines \n]

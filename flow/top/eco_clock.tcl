@@ -52,10 +52,126 @@ proc worst_pin_slack {pins side} {
   return $worst
 }
 
+# least clock arrival over the registers of both levels at a corner: the top's registers, and at each tile its clock
+# pin's arrival plus the earliest of the tile's registers from its abstract
+proc least_register_arrival {scene} {
+  sta::worst_slack_cmd max
+  set least 1e9
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    set arrival [clock_arrival $pin $scene]
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set arrival [expr {$arrival + [tile_arrival $scene least]}]
+    }
+    set least [expr {min($least, $arrival)}]
+  }
+  return $least
+}
+
+# the top's registers that a clock net drives directly, or an empty list when it drives anything else
+proc leaf_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      return {}
+    }
+    lappend registers $inst
+  }
+  return $registers
+}
+
+# Leaf balancing: a leaf clock buffer (or clock gate) whose registers' mean arrival at the first corner lies more than half a delay
+# buffer before the tiles' registers' mean gets delay buffers ahead of its input, so many that it comes nearest. The
+# tap balancing matches each tap's mean alone, and in the seventh closure run the earliest of the top's registers
+# (an input-stage window register at 719.8 ps at SS) sat 57 ps before the tiles' mean, one end of the 125.7 ps spread
+# of the flat run. Leaves later than the tiles are left as they are. Returns the count and the report lines.
+proc balance_leaves {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set scene [lindex $::env(FLOW_CORNERS) 0]
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FLOW_MACRO)} {
+      lappend tile_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set target [expr {[mean [lmap pin $tile_pins {clock_arrival $pin $scene}]] + [tile_latency $scene]}]
+  set step [delay_step $scene]
+  set clocked [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    dict set clocked [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers [leaf_registers $net]
+    if {$registers eq ""} continue
+    # leaves of clk alone
+    if {[llength [lmap register $registers {expr {[dict exists $clocked [$register getName]] ? [continue] : 1}}]]} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    # a buffer, or a clock gate's copy that drives its registers itself (the earliest register of the seventh run
+    # hung alone on such a copy)
+    if {$driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      continue
+    }
+    set times [lmap register $registers {clock_arrival [get_pins [$register getName]/CLK] $scene}]
+    set count [expr {int(floor(($target - [mean $times]) / $step + 0.5))}]
+    if {$count <= 0} continue
+    lappend plans [list $driver $input $count [mean $times] [llength $registers]]
+  }
+  set lines [list [format "target %.1f ps at %s, delay buffer %.1f ps" $target $scene $step] \
+    [format "%-44s %9s %9s %7s" leaf registers mean buffers]]
+  set added 0
+  foreach plan $plans {
+    lassign $plan driver input count before registers
+    set pin [$driver findITerm $input]
+    lassign [$driver getLocation] x y
+    set untouchable [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_leaf_delay_[incr ::clock_leaf_delays]
+      while {[$block findInst $name] ne "NULL"} {
+        set name clock_leaf_delay_[incr ::clock_leaf_delays]
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_CLOCK_DELAY_BUFFER)] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $output
+      [$buffer findITerm Y] connect $output
+      $buffer setDoNotTouch 1
+      incr added
+    }
+    $driver setDoNotTouch $untouchable
+    lappend lines [format "%-44s %9d %9.1f %7d" [$driver getName] $registers $before $count]
+  }
+  return [list $added $lines]
+}
+set ::clock_leaf_delays 0
+
 # useful skew: a clock gate whose registers capture setup misses gets delay buffers ahead of its clock pin, as many
-# as the misses need and as the setup of the paths that its registers launch allows with the given margin; the hold
-# that this takes from the paths into them is reported and left to hold repair; returns the count and the report
-# lines
+# as the misses need, as the setup of the paths that its registers launch allows with the given margin, and as keep
+# its latest register within the specification's skew limit (less a margin) of the earliest register of both levels;
+# the hold that this takes from the paths into them is reported and left to hold repair; returns the count and the
+# report lines
+# In the seventh closure run this step, unbounded, put spine A's sum registers at 845.5 ps at SS, 125.7 ps after the
+# earliest register of both levels, against a limit of 100 ps.
 proc delay_capture_gates {margin} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
@@ -68,9 +184,12 @@ proc delay_capture_gates {margin} {
     set name [$gate getName]
     dict set needs $name [expr {[dict exists $needs $name] ? min([dict get $needs $name], $slack) : $slack}]
   }
-  set step [delay_step [lindex $::env(FLOW_CORNERS) 0]]
+  set scene [lindex $::env(FLOW_CORNERS) 0]
+  set step [delay_step $scene]
+  set ceiling [expr {[least_register_arrival $scene] + $::env(FLOW_SKEW_LIMIT_PS) - $::env(FLOW_SKEW_MARGIN_PS)}]
   set added 0
-  set lines [list [format "%-24s %9s %9s %9s %7s" gate setup launch hold buffers]]
+  set lines [list [format "latest arrival allowed %.1f ps at %s" $ceiling $scene] \
+    [format "%-24s %9s %9s %9s %9s %7s" gate setup launch hold latest buffers]]
   set index 0
   foreach inst [$block getInsts] {
     if {[regexp {^htree_delay_skew_(\d+)$} [$inst getName] -> number]} {
@@ -94,8 +213,11 @@ proc delay_capture_gates {margin} {
     }
     set launch [worst_pin_slack $outputs max]
     set hold [worst_pin_slack $inputs min]
-    set count [expr {max(0, min(int(ceil((-$worst + $margin) / $step)), int(floor(($launch - $margin) / $step))))}]
-    lappend lines [format "%-24s %9.1f %9.1f %9.1f %7d" $name $worst $launch $hold $count]
+    sta::worst_slack_cmd max
+    set latest [tcl::mathfunc::max {*}[lmap register $registers {clock_arrival [get_pins [$register getName]/CLK] $scene}]]
+    set count [expr {max(0, min(int(ceil((-$worst + $margin) / $step)), int(floor(($launch - $margin) / $step)),
+      int(floor(($ceiling - $latest) / $step))))}]
+    lappend lines [format "%-24s %9.1f %9.1f %9.1f %9.1f %7d" $name $worst $launch $hold $latest $count]
     if {$count <= 0} continue
     lassign [$gate getLocation] x y
     set pin [$gate findITerm CLK]
@@ -118,73 +240,4 @@ proc delay_capture_gates {margin} {
     $gate setDoNotTouch $untouchable
   }
   return [list $added $lines]
-}
-
-# A clock buffer at the top of its ladder that still leaves its sinks over the slew limit drives too much wire
-# (a tap 33 leaf of 16 registers over 125 um read 109 ps at TT with a BUFx24), so the sinks beyond the median along
-# the net's longer side move to a copy of the buffer placed at their centre, fed from the same net; returns the count
-# and the report lines
-proc split_clock_nets {limit} {
-  set block [ord::get_db_block]
-  set lines [list [format "%-40s %6s %6s %9s %9s" net sinks moved span slew]]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    if {$driver eq "NULL" || [llength $sinks] < 4 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set slew [tcl::mathfunc::max {*}[lmap iterm $sinks \
-      {get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max}]]
-    if {$slew > $limit} {
-      lappend nets [list $net $driver $sinks $slew]
-    }
-  }
-
-  set split 0
-  foreach entry $nets {
-    lassign $entry net driver sinks slew
-    set inst [$driver getInst]
-    set box [$net getTermBBox]
-    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-    set placed [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
-    set far [lmap pair [lrange $placed [expr {[llength $placed] / 2}] end] {lindex $pair 0}]
-
-    set index 1
-    while {[$block findInst [$inst getName]_split_$index] ne "NULL"} {
-      incr index
-    }
-    set name [$inst getName]_split_$index
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      set sink [$iterm getInst]
-      set untouchable [$sink isDoNotTouch]
-      $sink setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $output
-      $sink setDoNotTouch $untouchable
-    }
-    $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $output
-    $copy setDoNotTouch [$inst isDoNotTouch]
-    incr split
-    lappend lines [format "%-40s %6d %6d %9.1f %9.1f" [$net getName] [llength $sinks] [llength $far] \
-      [expr {([$box dx] + [$box dy]) / 1000.0}] $slew]
-  }
-  return [list $split $lines]
 }
