@@ -43,6 +43,8 @@ puts "clock nets split $split"
 # that by -42 to +45 ps on the first full-size run, so the taps are balanced again on the extracted wires.
 lassign [balance_taps] added removed tap_lines
 puts "tap delay buffers added $added, removed $removed"
+lassign [balance_tile_gates] tile_added tile_lines
+puts "tile clock gate delay buffers added $tile_added"
 lassign [balance_leaves] leaf_added leaf_lines
 puts "leaf delay buffers added $leaf_added"
 
@@ -90,6 +92,10 @@ puts $handle [format "%-16s %9s %7s %s %9s" tap registers buffers \
 puts $handle [join $tap_lines \n]
 puts $handle ""
 puts $handle "tap delay buffers added $added, removed $removed"
+puts $handle ""
+puts $handle "tile clock gates delayed towards the latest tile clock pin (ps)"
+puts $handle [join $tile_lines \n]
+puts $handle "tile clock gate delay buffers added $tile_added"
 puts $handle ""
 puts $handle "leaf clock buffers delayed towards the tiles' registers (ps)"
 puts $handle [join $leaf_lines \n]

@@ -67,6 +67,60 @@ proc least_register_arrival {scene} {
   return $least
 }
 
+# Tile balancing: each tile's clock gate whose tile clock pin takes the clock more than half a delay buffer before
+# the latest tile's, at the first corner, gets delay buffers ahead of its clock input. The tiles' pins, within 1.5 ps
+# of one another after the clock tree stage of the seventh closure run, spread over 26 ps (489 to 515 ps at SS) on
+# the routed wires. Returns the count and the report lines.
+proc balance_tile_gates {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set scene [lindex $::env(FLOW_CORNERS) 0]
+  set step [delay_step $scene]
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(FLOW_MACRO)} {
+      dict set arrivals $inst [clock_arrival [get_pins "[$inst getName]/clk"] $scene]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set lines [list [format "latest tile clock pin %.1f ps at %s, delay buffer %.1f ps" $latest $scene $step] \
+    [format "%-24s %-24s %9s %7s" tile gate arrival buffers]]
+  set added 0
+  dict for {tile arrival} $arrivals {
+    set count [expr {int(floor(($latest - $arrival) / $step + 0.5))}]
+    set gate [driver_inst [$tile findITerm clk]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 148 "[$tile getName] takes its clock from no clock gate"
+    }
+    lappend lines [format "%-24s %-24s %9.1f %7d" [$tile getName] [$gate getName] $arrival $count]
+    if {$count <= 0} continue
+    set pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set untouchable [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_tile_delay_[incr ::clock_tile_delays]
+      while {[$block findInst $name] ne "NULL"} {
+        set name clock_tile_delay_[incr ::clock_tile_delays]
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_CLOCK_DELAY_BUFFER)] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $output
+      [$buffer findITerm Y] connect $output
+      $buffer setDoNotTouch 1
+      incr added
+    }
+    $gate setDoNotTouch $untouchable
+  }
+  return [list $added $lines]
+}
+set ::clock_tile_delays 0
+
 # the top's registers that a clock net drives directly, or an empty list when it drives anything else
 proc leaf_registers {net} {
   set registers {}
