@@ -77,9 +77,18 @@ A few of the views differ from what the usual flow writes:
 
 * The timing models are written from a copy of the ``func`` SDC without
   ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-  the ports' driver into every arc. Their arcs start at the port with an ideal
-  transition, so the driver of the surrounding design applies. Each corner
-  runs in a session of its own, with the tiles' model of the same corner.
+  the ports' driver into every arc. Their delay arcs start at the port with an
+  ideal transition, so the driver of the surrounding design applies. Each
+  corner runs in a session of its own, with the tiles' model of the same
+  corner.
+* ``write_timing_model`` gives a data input's setup and hold checks as scalars
+  at the transition on the pin, so each model is written twice: its setup
+  checks come from a session with 150 ps on every data input and its hold
+  checks from one with an ideal edge, and every data input carries a
+  ``max_transition`` of 150 ps. A design that drives a data input above 150 ps
+  is outside the model's setup checks and shows as a slew violation. The
+  tile's models are written the same way, and the top keeps every tile data
+  pin within 150 ps.
 * The models cover the ``func`` mode only. The ``shift`` mode is timed with the
   netlist, the parasitics and the ``shift`` SDC.
 * The kit has a single extraction rules file, so each level is extracted once
