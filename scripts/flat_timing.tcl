@@ -6,21 +6,38 @@ set report_path [setting FLAT_REPORT]
 set ideal [setting FLAT_IDEAL 0]
 need_file [setting FLAT_SDC]
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves its registers untimed in shift,
+# so the enable is held on the scan flops' SE pins instead of on its port. That is done before the SDC is read: the
+# SDC's port budgets count from the register nearest the clock's mean arrival, measured as the SDC is read, and with
+# the port held the gated registers had no clock then, so the budgets counted from an ungated register (hclk's
+# u_ahb_slave.state[0]_reg, 66.9 ps at FF against 94 to 109 ps at the gated slave registers in the seventh closure
+# run), which sign-off does not do. The SDC is read from a copy without its case analysis on the port.
+set held [setting FLAT_HELD_ENABLE none]
+set sdc $::env(FLAT_SDC)
+if {$held ne "none"} {
+  set handle [open $sdc]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pattern "^\\s*set_case_analysis\\s+1\\s+\\\[get_ports\\s+\\{?$held\\}?\\\]\\s*$"
+  set kept [lsearch -all -inline -not -regexp $lines $pattern]
+  if {[llength $kept] != [llength $lines] - 1} {
+    puts "flat_timing: $sdc holds [expr {[llength $lines] - [llength $kept]}] lines of set_case_analysis 1 on port $held, not one"
+    exit 1
+  }
+  set sdc [file rootname $report_path]_held.sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name==SE"]
+}
+
 # constraints, with the clocks propagated once a tree is built
 if {!$ideal} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc
 if {!$ideal} {
   set_propagated_clock [all_clocks]
-}
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves its registers untimed in shift,
-# so the enable is held on the scan flops' SE pins instead of on its port
-set held [setting FLAT_HELD_ENABLE none]
-if {$held ne "none"} {
-  unset_case_analysis [get_ports $held]
-  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name==SE"]
 }
 
 set report [open $report_path w]
