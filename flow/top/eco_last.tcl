@@ -95,8 +95,13 @@ foreach {line pin limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+(
 puts "nets over their slew limit made again [dict size $made]"
 
 # repair; margins stay as in the earlier rounds, since changed nets are timed on estimated wires until routed
+# A pass after the first repairs setup without buffering: in the eighth closure run the second pass stopped with
+# RSZ-0074 when the setup repair tried to buffer a net whose global route reached 1 of its 5 pins after the first
+# pass's reroute (_09276_), while sizing and threshold swaps were all that its +8.2 ps at SS asked for.
+set later_pass [expr {[regexp {_(\d+)$} $::env(FLOW_ECO_TO) -> pass] && $pass > 1}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES) -skip_pin_swap \
+  {*}[expr {$later_pass ? "-skip_buffering" : ""}]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES) -allow_setup_violations
 set repaired [eco_figures]
