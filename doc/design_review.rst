@@ -104,8 +104,14 @@ specification now contains, and the test or run that covers it.
        because the tile's register arrival was measured behind the sign-off's
        ``BUFx2`` on its clock port, which the top does not have; measured with
        the transition the top delivers at the pin and no driver, it is
-       42.4 ps earlier at SS. The flow measures it so from ``e34fe2d``, and a
-       top built on it is not yet signed off.
+       42.4 ps earlier at SS. The flow measures it so from ``e34fe2d``; the
+       top built on it (seventh closure run) reads 125.7 ps at SS, a miss
+       (an input-stage register at 719.8 ps, alone on a clock-gate copy, and
+       a spine A sum register at 845.5 ps behind unbounded useful skew), with
+       the tile's own registers over 62.4 ps; 86.6 ps at TT and 69.2 ps at FF.
+       The eighth closure run balances the tile's clock gates (41.1 ps),
+       delays the top's early tile gates, leaves and gate copies, and bounds
+       the useful skew to 90 ps over both levels; not yet measured.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.

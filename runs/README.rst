@@ -374,5 +374,30 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - e34fe2d (signed off from f0c423a)
      - ``top_closure.rst``
 
+   * - tile from its clock tree stage, clock gates balanced, views with setup
+       checks at 150 ps
+     - ``tr_tile``
+     - sign-off (PASS)
+     - +17.4
+     - 0.00
+     - +4.7
+     - 0
+     - 0
+     - 8,211
+     - 86af62f (signed off at 624c226)
+     - ``top_closure.rst``
+   * - top from its floorplan on that tile, tile gates and leaves balanced,
+       useful skew bounded
+     - ``maupin_tr``
+     - last ECO stage (its first try stopped in pass 2)
+     - +8.2 (pass 1, extracted)
+     - 0.00
+     - -2.2 (pass 1, extracted)
+     - 0
+     - 0
+     -
+     - efddfe2, 3d19162
+     - ``top_closure.rst``
+
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.
