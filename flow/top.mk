@@ -262,11 +262,14 @@ top-eco: top-eco-1
 # a last round, on the wires of the second, that changes no part of the clock tree but a leaf driver's place, at
 # every corner, in passes while its extracted figures still miss (flow/top/eco_last.sh)
 TOP_ECO_PASSES ?= 3
+# stage time limit of the last round: a pass takes 25 to 35 minutes on the full top, and three passes passed the
+# 90 minutes that flow/stage.sh allows a stage by default (the eighth closure run stopped in its third pass)
+TOP_ECO_LAST_TIMEOUT := 10800
 TOP_ECO_LAST_INPUTS = flow/top/eco_last.sh flow/top/extract.tcl flow/top/eco_last.tcl flow/top/eco_steps.tcl \
   flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl flow/top/long_nets.tcl \
   $(TOP_COMMON) $(TOP_RCX_RULES)
 top-eco-3: top-eco
-	$(STAGE) $(TOP) 5_3_eco_3 "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt" \
+	STAGE_TIMEOUT=$(TOP_ECO_LAST_TIMEOUT) $(STAGE) $(TOP) 5_3_eco_3 "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt" \
 	  "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/reports/5_3_eco_summary.rpt $(TOP_ECO_LAST_INPUTS)" \
 	  $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
 	  FLOW_ECO_PASSES=$(TOP_ECO_PASSES) FLOW_ECO_ROUTE_SESSIONS=$(TOP_ECO_ROUTE_SESSIONS) flow/top/eco_last.sh
