@@ -389,14 +389,14 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
    * - top from its floorplan on that tile, tile gates and leaves balanced,
        useful skew bounded
      - ``maupin_tr``
-     - last ECO stage (its first try stopped in pass 2)
-     - +8.2 (pass 1, extracted)
+     - last ECO stage (stopped in pass 2, then at the stage limit in pass 3)
+     - -1.8 (pass 2, extracted)
      - 0.00
-     - -2.2 (pass 1, extracted)
+     - -3.3 (pass 2, extracted)
      - 0
      - 0
      -
-     - efddfe2, 3d19162
+     - efddfe2, 3d19162, 88ad6fe
      - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
