@@ -2,8 +2,13 @@
 # changes no part of the clock tree but the place of a leaf driver: a third round that split clock nets again, as the
 # first two do, took hold at FF from -3.1 to -18.3 ps once extracted, since the new leaves were timed on estimated
 # wires until they were routed. It
-#  - moves each clock buffer that leaves a sink over the tree's slew limit to the centre of its sinks: a leaf that
-#    the second round split kept its driver where it stood, 50 um from its farthest register;
+#  - in its first pass only, moves each clock buffer that leaves a sink over the tree's slew limit to the centre of
+#    its sinks: a leaf that the second round split kept its driver where it stood, 50 um from its farthest register.
+#    Later passes move none. In the eighth closure run each pass that moved one lost 12 to 14 ps once extracted
+#    (pass 1: two moved, hold at FF +10.0 estimated, -2.2 extracted; pass 2: one moved, +10.0 and -3.3, setup at SS
+#    +10.9 and -1.8), since the registers behind a moved driver were timed on its estimated wire: the buffer that
+#    pass 2 moved took its sinks, the loop hub's leaf buffers, from 46-57 to 66-77 ps of slew. Pass 3 moved none,
+#    and read +10.0 ps of hold at FF both estimated and extracted, and setup +10.0 and +9.3 ps at SS;
 #  - makes each data net that is still over its slew limit on extracted wires again, so that the incremental global
 #    route lays it afresh under the long-net layer range: one such net stayed on M4 and M5 across a tile;
 #  - repairs slew, setup and hold, with the margins of the earlier rounds;
@@ -41,6 +46,7 @@ set block [ord::get_db_block]
 proc pin_of {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+set later_pass [expr {[regexp {_(\d+)$} $::env(FLOW_ECO_TO) -> pass] && $pass > 1}]
 set clock_lines [list [format "%-44s %5s %9s %9s %9s" net sinks slew farthest after]]
 set centred 0
 foreach net [$block getNets] {
@@ -72,7 +78,7 @@ foreach net [$block getNets] {
   lappend clock_lines [format "%-44s %5d %9.1f %9.1f %9.1f" [$net getName] [llength $sinks] $slew \
     [expr {$before / 1000.0}] [expr {$after / 1000.0}]]
   set inst [$driver getInst]
-  if {$after >= $before || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {$later_pass || $after >= $before || [$inst getPlacementStatus] ne "PLACED"} continue
   set master [$inst getMaster]
   $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
   incr centred
@@ -98,7 +104,6 @@ puts "nets over their slew limit made again [dict size $made]"
 # A pass after the first repairs setup without buffering: in the eighth closure run the second pass stopped with
 # RSZ-0074 when the setup repair tried to buffer a net whose global route reached 1 of its 5 pins after the first
 # pass's reroute (_09276_), while sizing and threshold swaps were all that its +8.2 ps at SS asked for.
-set later_pass [expr {[regexp {_(\d+)$} $::env(FLOW_ECO_TO) -> pass] && $pass > 1}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES) -skip_pin_swap \
   {*}[expr {$later_pass ? "-skip_buffering" : ""}]
@@ -119,7 +124,7 @@ puts $handle [join $start \n]
 puts $handle "after the repair, changed nets on estimated wires"
 puts $handle [join $repaired \n]
 puts $handle ""
-puts $handle "clock buffers with a sink over $::env(FLOW_CLOCK_SLEW_PS) ps, moved to the centre of their sinks where that is nearer (ps, um)"
+puts $handle "clock buffers with a sink over $::env(FLOW_CLOCK_SLEW_PS) ps, moved to the centre of their sinks where that is nearer, in the first pass only (ps, um)"
 puts $handle [join $clock_lines \n]
 puts $handle "clock buffers moved $centred"
 puts $handle ""
