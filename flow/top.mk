@@ -172,7 +172,7 @@ TOP_COMMON = flow/open.tcl flow/clock_tree.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.
 top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place \
-  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-final top-gds
+  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-final top-gds top-port-arrivals
 
 top: top-gds
 
@@ -288,6 +288,14 @@ top-gds: top-final
 	  $(PYTHON) flow/top/gds.py --top $(TOP) --def $(TOP_BUILD)/6_final.def --tech $(TOP_LAYER_MAP) \
 	  --lef $(TECH_LEF) $(call cell_lefs,$(TOP_VT) $(TOP_REPAIR_VT)) $(TOP_MACRO_LEF) --gds $(TOP_CELL_GDS) \
 	  --macro $(TOP_MACRO)=$(TOP_MACRO_GDS) --count $(TOP_MACRO)=16 --out $(TOP_BUILD)/6_final.gds
+
+# tile ports against the routed top, at SS and FF, one corner a session (flow/top/port_arrivals.tcl): the figures
+# that the specification's tile port budgets are measured against
+top-port-arrivals: top-final
+	$(STAGE) $(TOP) 6_port_arrivals "$(TOP_BUILD)/reports/6_port_arrivals_SS.rpt $(TOP_BUILD)/reports/6_port_arrivals_FF.rpt" \
+	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/top/port_arrivals.tcl flow/top/clock.tcl $(TOP_COMMON)" \
+	  bash -c "$(call top_eco_openroad,flow/top/port_arrivals.tcl,FLOW_CORNERS=SS) \
+	  && $(call top_eco_openroad,flow/top/port_arrivals.tcl,FLOW_CORNERS=FF)"
 
 # feed points, written from the grid and committed beside the configuration
 # picture of the routed GDS with the tiles, metal layers from M4 up
