@@ -8,7 +8,7 @@ import sys
 CLASSES = [
     ("hold buffers", ("hold",)),
     ("repeaters and repair buffers", ("place", "wire", "rebuffer", "load_slew", "max_cap", "split", "clone", "input", "output")),
-    ("clock buffers", ("clkbuf", "htree_", "delaybuf", "hclk_entry")),
+    ("clock buffers", ("clkbuf", "htree_", "delaybuf", "hclk_entry", "clock_leaf_delay", "clock_tile_delay")),
     ("tie cells", ("TIE",)),
     ("fill, tap and end cells", ("FILLER", "PHY_EDGE_ROW", "TAP_TAPCELL_ROW", "DECAP")),
 ]
