@@ -76,6 +76,8 @@ TILE_SCAN_ENABLE := scan_en
 TILE_PORT_BUFFER = BUFx4_ASAP7_75t_$(TILE_TAG)
 TILE_CLOCK_LAYER := M5
 TILE_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(TILE_TAG)
+# the clock port, whose entry buffer (of the root's cell) the clock stage puts beside the pin
+TILE_CLOCK_PORT := clk
 TILE_CTS_BUFFERS = BUFx12_ASAP7_75t_$(TILE_TAG) BUFx8_ASAP7_75t_$(TILE_TAG)
 TILE_HOLD_MARGIN_PS ?= 10
 # clock-gate balancing (flow/tile/clock_gates.tcl): delay buffer and its delay at SS, and the slew that the clock
@@ -101,6 +103,7 @@ tile-% check-tile: private FLOW_SCAN_ENABLE = $(TILE_SCAN_ENABLE)
 tile-% check-tile: private FLOW_PORT_BUFFER = $(TILE_PORT_BUFFER)
 tile-% check-tile: private FLOW_CLOCK_LAYER = $(TILE_CLOCK_LAYER)
 tile-% check-tile: private FLOW_CTS_ROOT_BUFFER = $(TILE_CTS_ROOT_BUFFER)
+tile-% check-tile: private FLOW_CLOCK_PORT = $(TILE_CLOCK_PORT)
 tile-% check-tile: private FLOW_CTS_BUFFERS = $(TILE_CTS_BUFFERS)
 tile-% check-tile: private FLOW_HOLD_MARGIN_PS = $(TILE_HOLD_MARGIN_PS)
 tile-% check-tile: private FLOW_CLOCK_DELAY_BUFFER = $(TILE_CLOCK_DELAY_BUFFER)
@@ -115,7 +118,7 @@ TILE_COMMON = flow/open.tcl $(TILE_FUNC_SDC) /opt/signoff/sdc.tcl
 tile_openroad = $(call stage_env,$(TILE_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 # settings of the back-end stages besides those of every stage, kept out of the earlier stages' hashes
-TILE_CTS_ENV := FLOW_SCAN_ENABLE FLOW_PORT_BUFFER FLOW_CLOCK_LAYER FLOW_CTS_ROOT_BUFFER FLOW_CTS_BUFFERS FLOW_HOLD_MARGIN_PS \
+TILE_CTS_ENV := FLOW_SCAN_ENABLE FLOW_PORT_BUFFER FLOW_CLOCK_LAYER FLOW_CTS_ROOT_BUFFER FLOW_CLOCK_PORT FLOW_CTS_BUFFERS FLOW_HOLD_MARGIN_PS \
   FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_DELAY_STEP_PS FLOW_CLOCK_SLEW_PS
 TILE_GLOBAL_ROUTE_ENV := FLOW_SCAN_ENABLE FLOW_LAYER_ADJUSTMENT FLOW_HOLD_MARGIN_PS
 TILE_ROUTE_ENV := FLOW_SCAN_ENABLE FLOW_ROUTE_ITERATIONS

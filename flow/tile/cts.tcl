@@ -27,6 +27,33 @@ set_wire_rc -clock -layer $::env(FLOW_CLOCK_LAYER)
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(FLOW_CTS_ROOT_BUFFER) -buf_list $::env(FLOW_CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# a clock entry buffer beside the pin, driving the tree's root: the pin on the north edge drove the wire to the
+# root at the tile's centre, 60 um away, by itself, and flat timing of both levels in the eighth closure run read
+# 74.2 ps of transition at SS at the root's input (g_tile[2].u_tile/clkbuf_0_clk/A) against the 60 ps that the
+# constraints state for every pin of the tree, with 47.2 ps at the tile's pin
+set clock_port [$block findBTerm $::env(FLOW_CLOCK_PORT)]
+set clock_net [$clock_port getNet]
+insert_buffer -buffer_cell $::env(FLOW_CTS_ROOT_BUFFER) -net [$clock_net getName] \
+  -buffer_name $::env(FLOW_CLOCK_PORT)_entry -net_name $::env(FLOW_CLOCK_PORT)_entry_net
+# insert_buffer appends a number to the names that it is given
+set clock_net [$clock_port getNet]
+set loads [$clock_net getITerms]
+if {[llength $loads] != 1 || ![string match $::env(FLOW_CLOCK_PORT)_entry* [[[lindex $loads 0] getInst] getName]]} {
+  utl::error FLW 170 "the clock entry buffer does not stand alone on the clock port's net"
+}
+set entry [[lindex $loads 0] getInst]
+[[$entry findITerm Y] getNet] setSigType CLOCK
+set pin_box [$clock_port getBBox]
+set master [$entry getMaster]
+set core [$block getCoreArea]
+set entry_x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2))}]
+set entry_y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2))}]
+$entry setLocation $entry_x $entry_y
+$entry setPlacementStatus PLACED
+puts [format "clock entry buffer %s (%s) at %.2f %.2f um, pin at %.2f %.2f um" [$entry getName] [$master getName] \
+  [expr {$entry_x / 1000.0}] [expr {$entry_y / 1000.0}] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]]
 detailed_placement
 estimate_parasitics -placement
 
