@@ -75,7 +75,9 @@ specification now contains, and the test or run that covers it.
        and 18% of the M7 tracks over the tiles, and global route with it left
        setup at -92.5 ps against -52.2 ps, so the miss stays open after three
        grids. The layouts of ``fec5ce1`` and ``b3d999a`` and the sixth closure
-       run's (flow of ``7a594f5``) read the same 2.63% and 3.74%.
+       run's (flow of ``7a594f5``) read the same 2.63% and 3.74%; the eighth
+       closure run's, with the tile's current at its new 29.86 mW, 2.65% and
+       3.77% (sign-off at ``4baeb11``).
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -111,7 +113,11 @@ specification now contains, and the test or run that covers it.
        the tile's own registers over 62.4 ps; 86.6 ps at TT and 69.2 ps at FF.
        The eighth closure run balances the tile's clock gates (41.1 ps),
        delays the top's early tile gates, leaves and gate copies, and bounds
-       the useful skew to 90 ps over both levels; not yet measured.
+       the useful skew to 90 ps over both levels: 90.8 ps at SS (a tile 11
+       interpolator register at 774.0 ps, a spine B sum register at
+       864.8 ps), 58.7 ps at TT and 51.8 ps at FF, all within 100 ps
+       (``make signoff``'s own checks on that layout, sign-off at
+       ``4baeb11``).
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.

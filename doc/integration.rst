@@ -11,18 +11,21 @@ a west strip, the output stage in an east strip, and the register block, the
 AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. The tile passed sign-off on its layout of commit
-``4319473``. The top layout of the sixth closure run (RTL of ``b3d999a``, flow
-of ``7a594f5``) is routed to GDS with no overflow and no router DRC, and
-passes every check of sign-off but the static drop: setup and hold in both
-modes at every corner, slew, clock-pin slew and port skew, the comparison with
-the RTL, the crossing check, DRC, routing and LVS. The views of ``make
-handoff`` were last written from it. Release 1.0 is commit ``a4f37a3``, whose
-``make signoff`` from a clean checkout rebuilt the layout before it (fifth
-run, ``b3d999a``) and gave that layout's figures; the sixth has no release
-yet. What the block misses is listed in section Open items. A figure in these
-notes is of the tile's layout and the sixth run's unless it names another
-run.
+The block is not signed off. The tile passed sign-off on its layout of the
+eighth closure run (flow of ``86af62f``, sign-off at ``624c226``). The top
+layout of the eighth closure run (RTL of ``b3d999a``, flow of ``efddfe2``
+with the last ECO stage of ``401b6d9``) is routed to GDS with no overflow and
+no router DRC, and passes every check of sign-off but the static drop (at
+``4baeb11``): setup and hold in both modes at every corner, slew, clock-pin
+slew and port skew, the comparison with the RTL, the crossing check, DRC,
+routing and LVS. Flat timing of both levels and the clock skew across them
+pass too; the clock tree slew at the tiles' tree roots and the static drop
+miss. The views of ``make handoff`` were last written from these layouts.
+Release 1.0 is commit ``a4f37a3``, whose ``make signoff`` from a clean
+checkout rebuilt the fifth closure run's layout and gave its figures; the
+later runs have no release yet. What the block misses is listed in section
+Open items. A figure in these notes is of the eighth run's layouts unless it
+names another run.
 
 Hand-off views
 ==============
@@ -68,10 +71,10 @@ level's routed database.
      - none
 
 The physical-only cells are the masters that have supply pins alone: the fill,
-decap and tap cells. A run of the hand-off scripts of commit ``de50651`` on the
-two layouts wrote all 22 views. Its ``maupin_tr.v`` keeps 48,878 standard cells
-and the 16 tiles and leaves out 198,363 physical-only cells, and its
-``tr_tile.v`` keeps 61,065 cells and leaves out 62,500.
+decap and tap cells. ``make handoff`` at commit ``4baeb11`` on the eighth
+run's layouts wrote all 22 views. Its ``maupin_tr.v`` keeps 46,899 standard
+cells and the 16 tiles and leaves out 200,284 physical-only cells, and its
+``tr_tile.v`` keeps 61,351 cells and leaves out 62,387.
 
 A few of the views differ from what the usual flow writes:
 
@@ -187,68 +190,60 @@ the south strip. The constraints hold every pin of both trees to a slew of
 60 ps (``set_max_transition -clock_path``), so the trees carry a repeater every
 55 um and each tile's clock gate is an ``ICGx4``.
 
-The timing models give the clock insertion delay from each clock port to the
-registers as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
-The figures below are the rising-edge values of the models that ``make
-handoff`` wrote from the sixth run's layout, with the pin capacitance of the
-clock port.
+Flat timing of both levels (the project's own check on the final netlists and
+extracted parasitics, with the SDC's driver on the clock ports) places the
+registers' clock arrivals, midway between early and late, as follows:
 
-.. list-table:: Clock insertion delay at the ports, from the timing models
+.. list-table:: Clock arrival at the registers from the clock ports, flat timing
    :header-rows: 1
-   :widths: 14 12 22 22 30
+   :widths: 12 10 18 18 42
 
    * - Clock
      - Corner
      - Earliest (ps)
      - Latest (ps)
-     - Port capacitance (fF)
+     - Registers
    * - ``clk``
      - SS
-     - 446.2
-     - 841.2
-     - 2.37
+     - 774.0
+     - 864.8
+     - 66,541; earliest in tile 11, latest ``u_spine_b.sum[25]_reg``
    * - ``clk``
      - TT
-     - 340.5
-     - 625.2
-     - 2.55
+     - 580.6
+     - 639.4
+     - the same registers
    * - ``clk``
      - FF
-     - 280.4
-     - 502.0
-     - 2.83
+     - 466.9
+     - 518.7
+     - ``u_spine_b.tile_phs_base[21]_reg`` to a transport window register
    * - ``hclk``
      - SS
-     - 82.9
-     - 148.2
-     - 2.46
-   * - ``hclk``
-     - TT
-     - 64.4
-     - 112.6
-     - 2.64
+     - 118.6
+     - 176.7
+     - 85, in the south strip
    * - ``hclk``
      - FF
-     - 54.2
-     - 92.8
-     - 2.91
+     - 68.4
+     - 103.0
+     - the same registers
 
-The ``clk`` figures count the tiles' registers through the tile's own timing
-model, whose clock tree paths (224.9 to 298.1 ps at SS) leave out the slew of
-the tile's clock driver. Measured behind a driver and taken midway between
-early and late, the tile's registers are clocked 281.4 to 343.8 ps after the
-edge at its clock pin at SS (mean 314.9 ps), as the tile's abstract stage of
-commit ``1ba2dc7`` records beside its views. Flat timing of both
-levels with the SDC's driver on ``clk`` placed every compute register between
-696.7 and 853.1 ps at SS (``make signoff`` at commit ``0110e14``, on a layout
-with the same cells and wires). In place, behind the top's ``ICGx4`` tile
-clock gate, the pin sees 45.5 ps of transition at SS, and with that transition
-and no driver the tile's registers are clocked 239.0 to 301.4 ps after the
-edge at the pin (mean 272.5 ps). Flat timing of the fifth run's netlists put
-the tiles' registers between 722.2 and 801.3 ps at SS and the top's between
-764.7 and 860.7 ps, the top's about 50 ps later on average, which is the
-difference between the two figures (``runs/top_closure.rst``, sixth closure
-run).
+The timing models give the clock insertion from each clock port to the
+registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the
+models that ``make handoff`` wrote from the eighth run's layout, the ``hclk``
+arcs (rising: 78.9 to 143.3 ps at SS, 61.2 to 108.5 ps at TT, 51.5 to 89.2 ps
+at FF) lie 14 to 40 ps below flat timing's arrivals, about the port driver that
+the models leave out, but the ``clk`` arcs do not match: rising, 463.9 to
+844.2 ps at SS, 354.4 to 626.8 ps at TT, and 444.1 to 311.8 ps at FF, where the
+latest lies below the earliest. The cause is not found (section Open items);
+use the flat figures above for the clock's latency. The port capacitance of
+``clk`` is 2.38, 2.56 and 2.84 fF at SS, TT and FF.
+
+Inside a tile, the registers are clocked 272.0 to 313.1 ps after the edge at
+its clock pin at SS (mean 290.5 ps) with 46 ps of transition at the pin, as the
+tile's abstract stage records beside its views; the top's ``ICGx4`` tile
+clock gate drives the pin at 47.2 ps at SS.
 
 Port timing
 ===========
@@ -443,25 +438,26 @@ the sum to 2%.
      - Source
    * - top, bumps to tile pins
      - 1.5%
-     - 2.63% (18.4 mV, tile 9)
-     - 3.74% (26.1 mV, tile 12)
-     - top sign-off of the sixth run's layout (same on ``b3d999a``)
+     - 2.65% (18.6 mV, tile 9)
+     - 3.77% (26.4 mV, tile 12)
+     - top sign-off of the eighth run's layout at ``4baeb11``
    * - tile, pins to cells
      - 0.5%
-     - 0.21% (1.44 mV)
-     - 0.20% (1.41 mV)
-     - tile sign-off, layout of ``4319473``
+     - 0.24% (1.70 mV)
+     - 0.26% (1.82 mV)
+     - tile sign-off, eighth run's layout
    * - both levels
      - 2%
-     - 2.83%
-     - 3.94%
+     - 2.89%
+     - 4.03%
      - sum of the two rows above
 
 Sign-off's analysis takes the feed points as ideal, ties the 22 M5 pins of a
-tile's rail to one node and draws the tile's current (42.26 mA) at the middle
-of each pin. The top's drop therefore lies between the M9 feed points and the
-middle of the worst tile's M5 pins (``runs/top_closure.rst``, section Static
-drop).
+tile's rail to one node and draws the tile's current at the middle of each
+pin. The top's drop therefore lies between the M9 feed points and the middle
+of the worst tile's M5 pins. The split below was read on the sixth run's
+layout, with the same grid and 42.26 mA a tile (``runs/top_closure.rst``,
+section Static drop).
 
 .. list-table:: Where the top's drop lies (mV)
    :header-rows: 1
@@ -496,16 +492,17 @@ Power
      - Power
      - Source
    * - full load
-     - 511.1 mW, sixteen tiles at 29.6 mW each (473.3 mW) and 37.8 mW in the
-       top's own cells
-     - sign-off's power check of the sixth run's layout on the top
-       testbench's workload run, each tile at its own sign-off figure
+     - 517.2 mW, sixteen tiles at 29.86 mW each (477.8 mW) and 39.4 mW in
+       the top's own cells
+     - sign-off's power check of the eighth run's layout on the top
+       testbench's workload run (at ``4baeb11``), each tile at its own
+       sign-off figure
    * - idle
-     - 10.85 mW, 2.12% of full load against a limit of 15%: 9.27 mW in the
-       top's own cells, 1.58 mW in the sixteen tiles, and 8.41 mW of the
+     - 10.96 mW, 2.12% of full load against a limit of 15%: 9.04 mW in the
+       top's own cells, 1.91 mW in the sixteen tiles, and 8.17 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the sixth run's layout
+       idle power check on the eighth run's layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -531,7 +528,7 @@ The block has 18 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``.
    * - 16
      - registers of the top on ``clk``
      - ``clk``
-     - 4,628
+     - 4,617
    * - 17
      - registers of the top on ``hclk``
      - ``hclk``
@@ -541,7 +538,7 @@ The tile chain's length is that of the tile's scan shift check, and those of
 chains 16 and 17 come from the top's stitching report. In ``shift`` mode both
 clocks run at 10 ns, ``scan_en`` holds every clock gate open and selects the
 scan input of every flop, and ``scan_mode`` lets ``rst_n`` drive the compute
-reset directly. A full load of the chains takes 4,628 shift
+reset directly. A full load of the chains takes 4,617 shift
 cycles, set by chain 16.
 
 The two flip-flops of the ``rst_n`` synchronizer are not scan flops, because
@@ -554,26 +551,27 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The top layout of the sixth closure run misses the following, each recorded
-in sign-off's pending list or in the project's own checks:
+The layouts of the eighth closure run miss the following, each recorded in
+sign-off's pending list or in the project's own checks:
 
-* Static IR drop in the top of 2.63% on VDD and 3.74% on VSS against 1.5%, and
-  2.83% and 3.94% for both levels against 2%.
-* In flat timing of both levels, setup -36.8 ps at SS in ``func`` mode from
-  spine B's write data into tile 15, whose register is clocked 155.4 ps
-  before the spine's, hold -2.4 ps at FF in ``func`` mode on an input port's
-  path and down to -16.3 ps at FF in ``shift`` mode.
-* Clock skew across both levels of 138.4 ps at SS against 100 ps (91.9 ps at
-  TT and 65.0 ps at FF pass), the top's registers about 50 ps after the
-  tiles' on average, and clock-tree slew up to 78.6 ps at SS inside tile 0
-  against the constraints' 60 ps. The flow now measures the tile's register
-  arrival as the top drives it; the top built on it (seventh closure run)
-  has the same sign-off verdict, flat setup -21.8 ps and skew 125.7 ps at
-  SS, and its views are not yet the hand-off's.
+* Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
+  2.89% and 4.03% for both levels against 2%. Three grids were tried; what
+  limits it is the M6 and M7 room over the tiles.
+* Clock tree slew of 74.2 ps at SS and 63.7 ps at TT against the constraints'
+  60 ps at the input of each tile's tree root, which the tile's clock pin
+  drove over 60 um of wire by itself. The tile's flow now puts an entry
+  buffer beside the pin; a layout built with it is not yet finished.
+* The top delivers the tile's broadcast inputs up to 263 ps after the tile's
+  input budget and takes up to 250 ps more than its output budget (Maupin-TR
+  specification, section Tile port budgets); flat timing of both levels
+  meets every path across the boundary.
+* The ``clk`` clock tree path arcs of the top's timing models disagree with
+  flat timing (section Clocks); the cause is not found.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).
 * One top-level mutant survives sign-off's mutant check, the tile
-  clock-enable countdown made one cycle longer. It changes power only, and no
+  clock-enable countdown frozen (``remaining - 4'd1`` made
+  ``remaining - 4'd0``). It changes power only, and no
   port shows it; the project's clock-enable test checks the gate enables
   against the specification's windows and fails on it.

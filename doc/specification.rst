@@ -962,12 +962,15 @@ tile's registers.
 Every minimum delay is 0 ps: a tile input may change at the tile's mean clock
 arrival, and a tile output is taken no earlier.
 
-The budgets were measured against the seventh closure run's routed and
-extracted top (tile clock pin arrival plus the tile's mean register arrival
-from its abstract, per tile; inputs: latest arrival at SS and earliest at FF;
-outputs: the part of the cycle that the top takes after the pin, at SS):
+The budgets were measured against the eighth closure run's routed and
+extracted top with ``make top-port-arrivals`` (``flow/top/port_arrivals.tcl``,
+one corner a session): the reference of each tile is its clock pin's arrival,
+midway between early and late, plus the tile's mean register arrival from its
+abstract; inputs give the latest arrival at SS and the earliest at FF, outputs
+the part of the cycle that the top takes after the pin at SS, each the worst
+over the sixteen tiles:
 
-.. list-table:: Tile ports against the top, seventh closure run (ps)
+.. list-table:: Tile ports against the top, eighth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -977,36 +980,36 @@ outputs: the part of the cycle that the top takes after the pin, at SS):
      - Budget (max)
    * - ``cfg_wr_data``
      - 512
-     - 707
-     - -6
+     - 695
+     - -11
      - 450
    * - ``cfg_wr_addr``, ``cfg_wr_en``, ``cfg_commit``
      - 144
-     - 663
-     - 9
+     - 634
+     - -6
      - 450
    * - ``phs_base``, ``phs_step``, ``phs_scale``
      - 1,024
-     - 647
+     - 648
      - -5
      - 450
    * - ``win_data``, ``win_valid``
      - 1,360
-     - 606
-     - -26
+     - 713
+     - -13
      - 450
    * - ``scan_in``
      - 16
-     - 586
-     - 0
+     - 581
+     - 35
      - 450
    * - ``rst_n``
      - 16
-     - 219
-     - -15
+     - 290
+     - -20
      - 300
 
-.. list-table:: Tile outputs against the top, seventh closure run (ps)
+.. list-table:: Tile outputs against the top, eighth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -1015,37 +1018,41 @@ outputs: the part of the cycle that the top takes after the pin, at SS):
      - Budget (max)
    * - ``sym_data``
      - 1,024
-     - 489
+     - 507
      - 500
    * - ``sym_valid``
      - 64
-     - 583
+     - 645
      - 500
    * - ``ted_sum``
      - 640
-     - 730
+     - 750
      - 500
    * - ``ted_valid``
      - 16
-     - 550
+     - 660
      - 500
    * - ``scan_out``
      - 16
-     - 515
+     - 615
      - 500
 
-The top delivers the broadcast inputs 136 to 257 ps after their budget and
-takes up to 230 ps more than the budget after the detector sums, while the
+``tile_index`` is tied per tile and ``scan_en`` held by the constraints, so
+neither is timed. The seventh run's figures (``cfg_wr_data`` 707 ps,
+``win_data`` 606 ps, ``ted_sum`` 730 ps at SS) came from a script that was not
+kept in the repository.
+
+The top delivers the broadcast inputs 145 to 263 ps after their budget and
+takes up to 250 ps more than the budget after the detector sums, while the
 tile's own paths from and to those pins are short: the tile's registers take
-every input in the first stage and drive every output from a register, so the
-combined paths met in that run everywhere but one, which flat timing found
-21.8 ps short at SS (spine B's write data into the tiles' write register). That
-miss came from the tile's timing views, not the budgets, as the next section
-gives. The budgets were not raised to these arrivals in the eighth closure run:
-the arrivals are the top's response to the views that it was repaired against,
-and those views change in that run, so the budgets are derived again from the
-eighth run's arrivals, and the flat run across both levels remains the check of
-the combined paths.
+every input in the first stage and drive every output from a register.
+The earliest inputs arrive up to 20 ps before the 0 ps minimum at FF
+(``rst_n``, ``win_data``). Flat timing of both levels in that run, on the
+final netlists and extracted parasitics in both modes at SS, TT and FF,
+meets every path across the tile boundary (worst setup +6.6 ps at SS, worst
+hold +2.4 ps at FF), so the budgets were not derived again: they are the
+tile's own constraints, which the top does not hold, and the flat run is the
+check of the combined paths.
 
 Tile timing views
 -----------------

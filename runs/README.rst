@@ -389,14 +389,15 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
    * - top from its floorplan on that tile, tile gates and leaves balanced,
        useful skew bounded
      - ``maupin_tr``
-     - last ECO stage (stopped in pass 2, then at the stage limit in pass 3)
-     - -1.8 (pass 2, extracted)
+     - sign-off (OPEN on the drop only); the last ECO stage converged in two
+       passes once it moved clock buffers in its first pass only
+     - +9.9
      - 0.00
-     - -3.3 (pass 2, extracted)
+     - +8.6
      - 0
      - 0
-     -
-     - efddfe2, 3d19162, 88ad6fe
+     - 6,764
+     - efddfe2, 3d19162, 401b6d9 (signed off at 4baeb11)
      - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
