@@ -399,6 +399,17 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,764
      - efddfe2, 3d19162, 401b6d9 (signed off at 4baeb11)
      - ``top_closure.rst``
+   * - tile from its clock tree stage with a clock entry buffer beside its pin
+     - ``tr_tile``
+     - sign-off (PASS, not recorded)
+     - +12.1
+     - 0.00
+     - +5.9
+     - 0
+     - 0
+     - 8,214
+     - 30b3b39 (signed off at ea6af73)
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.
