@@ -108,11 +108,12 @@ handoff-top-spef:
 # with the data inputs' setup checks taken at the transition that the tile's views take (flow/merge_views.py)
 handoff-top-liberty-%: private FLOW_CORNERS = $*
 handoff-top-liberty-%: private FLOW_DATA_PIN_SLEW_PS = $(TILE_DATA_PIN_SLEW_PS)
+handoff-top-liberty-%: private FLOW_MACRO = $(TILE)
 handoff-top-liberty-%: handoff-top-spef handoff-tile-liberty-%
 	@$(handoff_stage) $(TOP) liberty_$* "$(HANDOFF_TOP)/$(TOP)_$*.lib" \
 	  "$(TOP_BUILD)/6_final.odb $(HANDOFF_SPEF) $(HANDOFF_TILE)/$(TILE)_$*.lib flow/handoff/liberty.tcl flow/open.tcl \
 	  flow/merge_views.py $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl" \
-	  $(call handoff_openroad,flow/handoff/liberty.tcl,FLOW_DATA_PIN_SLEW_PS)
+	  $(call handoff_openroad,flow/handoff/liberty.tcl,FLOW_DATA_PIN_SLEW_PS FLOW_MACRO)
 
 handoff-top-sdc-%: private FLOW_SDC = constraints/$(TOP)_$*.sdc
 handoff-top-sdc-%: handoff-top-spef $(addprefix handoff-tile-liberty-,$(HANDOFF_CORNERS))
