@@ -236,7 +236,17 @@ arcs (rising: 78.9 to 143.3 ps at SS, 61.2 to 108.5 ps at TT, 51.5 to 89.2 ps
 at FF) lie 14 to 40 ps below flat timing's arrivals, about the port driver that
 the models leave out, but the ``clk`` arcs do not match: rising, 463.9 to
 844.2 ps at SS, 354.4 to 626.8 ps at TT, and 444.1 to 311.8 ps at FF, where the
-latest lies below the earliest. The cause is not found (section Open items);
+latest lies below the earliest; ``report_clock_latency`` on the same
+database at FF puts the top's registers at 421.9 to 536.1 ps, and the tiles'
+clock pins at 277.6 to 327.3 ps, ahead of the tiles' own trees. Why
+``write_timing_model`` gives these values is not found. From commit
+``7882097`` the hand-off writes the arcs from the arrivals instead: the
+earliest and latest arrival over the top's register clock pins and over each
+tile's clock pin plus the tile view's own clock tree path, counted from the
+clock's edge. On the eighth run's database at FF they read 421.9 to 536.1 ps
+(rising) and 433.7 to 560.6 ps (falling) for ``clk`` and 48.9 to 93.7 ps for
+``hclk``, as ``report_clock_latency`` does. The views in ``build/handoff`` of
+the eighth run were written before that change; until they are written again,
 use the flat figures above for the clock's latency. The port capacitance of
 ``clk`` is 2.38, 2.56 and 2.84 fF at SS, TT and FF.
 
@@ -565,8 +575,10 @@ sign-off's pending list or in the project's own checks:
   input budget and takes up to 250 ps more than its output budget (Maupin-TR
   specification, section Tile port budgets); flat timing of both levels
   meets every path across the boundary.
-* The ``clk`` clock tree path arcs of the top's timing models disagree with
-  flat timing (section Clocks); the cause is not found.
+* The ``clk`` clock tree path arcs of the eighth run's timing models, as
+  ``write_timing_model`` gave them, disagree with the clock's arrivals
+  (section Clocks). The hand-off writes them from the arrivals from commit
+  ``7882097``; the views have not been written again with it.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).
