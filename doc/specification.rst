@@ -449,7 +449,10 @@ gate, so that the enable reaches the gate within the cycle. The sixteen
 registers are equal and are declared keep so that synthesis does not merge them
 into one that would drive every gate across the die. Register banks of the top
 are gated by their own load enables. Every clock gate takes ``scan_en`` on its
-test enable.
+test enable. Inside the tile, the clock pin drives a single entry buffer beside
+the pin, and that buffer drives the root of the tile's tree at its centre, so
+that no tree pin sees the pin's own drive over the tile's wire: every pin of
+both levels' clock trees is held to 60 ps of transition at every corner.
 
 A register with a reset has its clock gate enable ORed with the reset. A
 register without a reset (data, held handshake words, coefficient banks) has a
