@@ -77,7 +77,8 @@ specification now contains, and the test or run that covers it.
        grids. The layouts of ``fec5ce1`` and ``b3d999a`` and the sixth closure
        run's (flow of ``7a594f5``) read the same 2.63% and 3.74%; the eighth
        closure run's, with the tile's current at its new 29.86 mW, 2.65% and
-       3.77% (sign-off at ``4baeb11``).
+       3.77% (sign-off at ``4baeb11``), and the ninth's, release 1.1, the same
+       (sign-off at ``afecfa8``).
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -117,7 +118,12 @@ specification now contains, and the test or run that covers it.
        interpolator register at 774.0 ps, a spine B sum register at
        864.8 ps), 58.7 ps at TT and 51.8 ps at FF, all within 100 ps
        (``make signoff``'s own checks on that layout, sign-off at
-       ``4baeb11``).
+       ``4baeb11``). The ninth closure run (release 1.1, the tile with its
+       clock entry buffer, ``make signoff`` in a clean checkout) reads
+       103.3 ps at SS, a miss (tile 0's interpolator register at 774.3 ps,
+       a spine A sum register at 877.6 ps, delayed by three delay buffers for
+       setup to an estimate within the 90 ps bound that routing overran by
+       15 ps), 65.4 ps at TT and 56.4 ps at FF.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.

@@ -11,21 +11,19 @@ a west strip, the output stage in an east strip, and the register block, the
 AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. The tile passed sign-off on its layout of the
-eighth closure run (flow of ``86af62f``, sign-off at ``624c226``). The top
-layout of the eighth closure run (RTL of ``b3d999a``, flow of ``efddfe2``
-with the last ECO stage of ``401b6d9``) is routed to GDS with no overflow and
-no router DRC, and passes every check of sign-off but the static drop (at
-``4baeb11``): setup and hold in both modes at every corner, slew, clock-pin
-slew and port skew, the comparison with the RTL, the crossing check, DRC,
-routing and LVS. Flat timing of both levels and the clock skew across them
-pass too; the clock tree slew at the tiles' tree roots and the static drop
-miss. The views of ``make handoff`` were last written from these layouts.
-Release 1.0 is commit ``a4f37a3``, whose ``make signoff`` from a clean
-checkout rebuilt the fifth closure run's layout and gave its figures; the
-later runs have no release yet. What the block misses is listed in section
-Open items. A figure in these notes is of the eighth run's layouts unless it
-names another run.
+The block is not signed off. Release 1.1 is the ninth closure run, which
+``make signoff`` built from RTL in a clean checkout (RTL of ``b3d999a``, the
+tile's flow of ``30b3b39`` with its clock entry buffer, the top's of
+``401b6d9``) and signed off there at ``afecfa8``. The tile passes sign-off.
+The top is routed to GDS with no overflow and no router DRC, and passes every
+check of sign-off but the static drop: setup and hold in both modes at every
+corner, slew, clock-pin slew and port skew, the comparison with the RTL, the
+crossing check, DRC, routing and LVS. Flat timing of both levels passes too;
+the clock skew across both levels, the clock tree slew at one top clock buffer
+and the static drop miss. The views of ``make handoff`` were written from
+these layouts in the same checkout, with the clock tree path arcs of
+``7882097``. What the block misses is listed in section Open items. A figure
+in these notes is of the ninth run's layouts unless it names another run.
 
 Hand-off views
 ==============
@@ -71,10 +69,10 @@ level's routed database.
      - none
 
 The physical-only cells are the masters that have supply pins alone: the fill,
-decap and tap cells. ``make handoff`` at commit ``4baeb11`` on the eighth
-run's layouts wrote all 22 views. Its ``maupin_tr.v`` keeps 46,899 standard
-cells and the 16 tiles and leaves out 200,284 physical-only cells, and its
-``tr_tile.v`` keeps 61,351 cells and leaves out 62,387.
+decap and tap cells. ``make handoff`` at commit ``afecfa8`` on the ninth
+run's layouts wrote all 22 views in 8 minutes. Its ``maupin_tr.v`` keeps
+46,454 standard cells and the 16 tiles and leaves out 199,898 physical-only
+cells, and its ``tr_tile.v`` keeps 61,404 cells and leaves out 62,363.
 
 A few of the views differ from what the usual flow writes:
 
@@ -205,55 +203,70 @@ registers' clock arrivals, midway between early and late, as follows:
      - Registers
    * - ``clk``
      - SS
-     - 774.0
-     - 864.8
-     - 66,541; earliest in tile 11, latest ``u_spine_b.sum[25]_reg``
+     - 774.3
+     - 877.6
+     - 66,541; earliest in tile 0, latest ``u_spine_a.sum[45]_reg``
    * - ``clk``
      - TT
-     - 580.6
-     - 639.4
+     - 584.0
+     - 649.3
      - the same registers
    * - ``clk``
      - FF
-     - 466.9
-     - 518.7
-     - ``u_spine_b.tile_phs_base[21]_reg`` to a transport window register
+     - 468.3
+     - 524.6
+     - two transport window registers of the input stage
    * - ``hclk``
      - SS
-     - 118.6
-     - 176.7
+     - 121.1
+     - 180.2
      - 85, in the south strip
    * - ``hclk``
      - FF
-     - 68.4
-     - 103.0
+     - 70.1
+     - 105.5
      - the same registers
 
 The timing models give the clock insertion from each clock port to the
-registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In the
-models that ``make handoff`` wrote from the eighth run's layout, the ``hclk``
-arcs (rising: 78.9 to 143.3 ps at SS, 61.2 to 108.5 ps at TT, 51.5 to 89.2 ps
-at FF) lie 14 to 40 ps below flat timing's arrivals, about the port driver that
-the models leave out, but the ``clk`` arcs do not match: rising, 463.9 to
-844.2 ps at SS, 354.4 to 626.8 ps at TT, and 444.1 to 311.8 ps at FF, where the
-latest lies below the earliest; ``report_clock_latency`` on the same
-database at FF puts the top's registers at 421.9 to 536.1 ps, and the tiles'
-clock pins at 277.6 to 327.3 ps, ahead of the tiles' own trees. Why
-``write_timing_model`` gives these values is not found. From commit
-``7882097`` the hand-off writes the arcs from the arrivals instead: the
-earliest and latest arrival over the top's register clock pins and over each
-tile's clock pin plus the tile view's own clock tree path, counted from the
-clock's edge. On the eighth run's database at FF they read 421.9 to 536.1 ps
-(rising) and 433.7 to 560.6 ps (falling) for ``clk`` and 48.9 to 93.7 ps for
-``hclk``, as ``report_clock_latency`` does. The views in ``build/handoff`` of
-the eighth run were written before that change; until they are written again,
-use the flat figures above for the clock's latency. The port capacitance of
-``clk`` is 2.38, 2.56 and 2.84 fF at SS, TT and FF.
+registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+``write_timing_model`` gave ``clk`` arcs that disagree with the arrivals (in
+the eighth run's views at FF the latest rising path, 311.8 ps, lay below the
+earliest, 444.1 ps), for a reason not found, so from commit ``7882097`` the
+hand-off writes those arcs from the arrivals: the earliest and latest arrival
+over the top's register clock pins and over each tile's clock pin plus the
+tile view's own clock tree path, counted from the clock's edge. In the ninth
+run's views they read, rising:
 
-Inside a tile, the registers are clocked 272.0 to 313.1 ps after the edge at
-its clock pin at SS (mean 290.5 ps) with 46 ps of transition at the pin, as the
-tile's abstract stage records beside its views; the top's ``ICGx4`` tile
-clock gate drives the pin at 47.2 ps at SS.
+.. list-table:: Clock tree path arcs of the ``maupin_tr`` timing models (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 702.4 to 900.3
+     - 528.5 to 668.9
+     - 422.8 to 541.7
+   * - ``hclk``
+     - 77.5 to 154.3
+     - 60.1 to 117.0
+     - 50.5 to 96.4
+
+They are not flat timing's figures: the models leave out the port driver
+and take each tile's insertion from the tile view's own arcs. At SS the
+earliest ``clk`` arc lies 71.9 ps below flat timing's earliest register and
+the latest 22.7 ps above its latest; why the earliest lies that far below
+was not looked into. For the clock's latency at the registers, use the flat
+figures above. The port capacitance of ``clk`` is 2.38, 2.56 and 2.84 fF at
+SS, TT and FF.
+
+Inside a tile, the registers are clocked 301.4 to 345.2 ps after the edge at
+its clock pin at SS (mean 323.7 ps; 197.9 ps at FF) with 46 ps of transition
+at the pin, as the tile's abstract stage records beside its views. The pin
+drives only the tile's ``BUFx12`` clock entry buffer beside it; the top's
+``ICGx4`` tile clock gate drives it at 11.6 ps at SS.
 
 Port timing
 ===========
@@ -450,12 +463,12 @@ the sum to 2%.
      - 1.5%
      - 2.65% (18.6 mV, tile 9)
      - 3.77% (26.4 mV, tile 12)
-     - top sign-off of the eighth run's layout at ``4baeb11``
+     - top sign-off of the ninth run's layout at ``afecfa8``
    * - tile, pins to cells
      - 0.5%
      - 0.24% (1.70 mV)
      - 0.26% (1.82 mV)
-     - tile sign-off, eighth run's layout
+     - tile sign-off, ninth run's layout
    * - both levels
      - 2%
      - 2.89%
@@ -502,17 +515,17 @@ Power
      - Power
      - Source
    * - full load
-     - 517.2 mW, sixteen tiles at 29.86 mW each (477.8 mW) and 39.4 mW in
+     - 516.8 mW, sixteen tiles at 29.86 mW each (477.7 mW) and 39.1 mW in
        the top's own cells
-     - sign-off's power check of the eighth run's layout on the top
-       testbench's workload run (at ``4baeb11``), each tile at its own
+     - sign-off's power check of the ninth run's layout on the top
+       testbench's workload run (at ``afecfa8``), each tile at its own
        sign-off figure
    * - idle
-     - 10.96 mW, 2.12% of full load against a limit of 15%: 9.04 mW in the
-       top's own cells, 1.91 mW in the sixteen tiles, and 8.17 mW of the
+     - 10.84 mW, 2.10% of full load against a limit of 15%: 9.02 mW in the
+       top's own cells, 1.82 mW in the sixteen tiles, and 8.16 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the eighth run's layout
+       idle power check on the ninth run's layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -561,24 +574,23 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The layouts of the eighth closure run miss the following, each recorded in
-sign-off's pending list or in the project's own checks:
+The layouts of the ninth closure run (release 1.1) miss the following, each
+recorded in sign-off's pending list or in the project's own checks:
 
 * Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
   2.89% and 4.03% for both levels against 2%. Three grids were tried; what
   limits it is the M6 and M7 room over the tiles.
-* Clock tree slew of 74.2 ps at SS and 63.7 ps at TT against the constraints'
-  60 ps at the input of each tile's tree root, which the tile's clock pin
-  drove over 60 um of wire by itself. The tile's flow now puts an entry
-  buffer beside the pin; a layout built with it is not yet finished.
-* The top delivers the tile's broadcast inputs up to 263 ps after the tile's
-  input budget and takes up to 250 ps more than its output budget (Maupin-TR
+* Clock skew across both levels of 103.3 ps at SS against 100 ps, between
+  tile 0's earliest register and spine A's sum registers, which the top's
+  flow delays for the setup of the tiles' detector sums; routed, they came
+  15 ps later than the flow had reckoned.
+* Clock tree slew of 78.1 ps at SS against the constraints' 60 ps at the
+  inputs of two top clock buffers driven by one small leaf delay buffer.
+  Every tile tree root is within 60 ps with the tile's clock entry buffer.
+* The top delivers the tile's broadcast inputs up to 257 ps after the tile's
+  input budget and takes up to 286 ps more than its output budget (Maupin-TR
   specification, section Tile port budgets); flat timing of both levels
   meets every path across the boundary.
-* The ``clk`` clock tree path arcs of the eighth run's timing models, as
-  ``write_timing_model`` gave them, disagree with the clock's arrivals
-  (section Clocks). The hand-off writes them from the arrivals from commit
-  ``7882097``; the views have not been written again with it.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).

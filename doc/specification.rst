@@ -965,7 +965,7 @@ tile's registers.
 Every minimum delay is 0 ps: a tile input may change at the tile's mean clock
 arrival, and a tile output is taken no earlier.
 
-The budgets were measured against the eighth closure run's routed and
+The budgets were measured against the ninth closure run's routed and
 extracted top with ``make top-port-arrivals`` (``flow/top/port_arrivals.tcl``,
 one corner a session): the reference of each tile is its clock pin's arrival,
 midway between early and late, plus the tile's mean register arrival from its
@@ -973,7 +973,7 @@ abstract; inputs give the latest arrival at SS and the earliest at FF, outputs
 the part of the cycle that the top takes after the pin at SS, each the worst
 over the sixteen tiles:
 
-.. list-table:: Tile ports against the top, eighth closure run (ps)
+.. list-table:: Tile ports against the top, ninth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -983,36 +983,36 @@ over the sixteen tiles:
      - Budget (max)
    * - ``cfg_wr_data``
      - 512
-     - 695
-     - -11
+     - 699
+     - -2
      - 450
    * - ``cfg_wr_addr``, ``cfg_wr_en``, ``cfg_commit``
      - 144
-     - 634
-     - -6
+     - 707
+     - 9
      - 450
    * - ``phs_base``, ``phs_step``, ``phs_scale``
      - 1,024
-     - 648
-     - -5
+     - 659
+     - -2
      - 450
    * - ``win_data``, ``win_valid``
      - 1,360
-     - 713
-     - -13
+     - 650
+     - -14
      - 450
    * - ``scan_in``
      - 16
-     - 581
-     - 35
+     - 614
+     - 16
      - 450
    * - ``rst_n``
      - 16
-     - 290
-     - -20
+     - 302
+     - -4
      - 300
 
-.. list-table:: Tile outputs against the top, eighth closure run (ps)
+.. list-table:: Tile outputs against the top, ninth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -1021,39 +1021,42 @@ over the sixteen tiles:
      - Budget (max)
    * - ``sym_data``
      - 1,024
-     - 507
+     - 527
      - 500
    * - ``sym_valid``
      - 64
-     - 645
+     - 659
      - 500
    * - ``ted_sum``
      - 640
-     - 750
+     - 786
      - 500
    * - ``ted_valid``
      - 16
-     - 660
+     - 625
      - 500
    * - ``scan_out``
      - 16
-     - 615
+     - 676
      - 500
 
 ``tile_index`` is tied per tile and ``scan_en`` held by the constraints, so
-neither is timed. The seventh run's figures (``cfg_wr_data`` 707 ps,
-``win_data`` 606 ps, ``ted_sum`` 730 ps at SS) came from a script that was not
-kept in the repository.
+neither is timed. The eighth run's figures, on the tile without its clock
+entry buffer, were 695 ps for ``cfg_wr_data``, 713 ps for ``win_data`` and
+750 ps for ``ted_sum`` at SS, the earliest input -20 ps at FF (``rst_n``);
+the seventh run's (``cfg_wr_data`` 707 ps, ``win_data`` 606 ps, ``ted_sum``
+730 ps at SS) came from a script that was not kept in the repository.
 
-The top delivers the broadcast inputs 145 to 263 ps after their budget and
-takes up to 250 ps more than the budget after the detector sums, while the
+The top delivers the broadcast inputs 164 to 257 ps after their budget and
+``rst_n`` 2 ps after its own, and takes up to 286 ps more than the budget
+after the detector sums, while the
 tile's own paths from and to those pins are short: the tile's registers take
 every input in the first stage and drive every output from a register.
-The earliest inputs arrive up to 20 ps before the 0 ps minimum at FF
-(``rst_n``, ``win_data``). Flat timing of both levels in that run, on the
+The earliest inputs arrive up to 14 ps before the 0 ps minimum at FF
+(``win_data``). Flat timing of both levels in that run, on the
 final netlists and extracted parasitics in both modes at SS, TT and FF,
-meets every path across the tile boundary (worst setup +6.6 ps at SS, worst
-hold +2.4 ps at FF), so the budgets were not derived again: they are the
+meets every path across the tile boundary (worst setup +8.3 ps at SS, worst
+hold +3.8 ps at FF), so the budgets were not derived again: they are the
 tile's own constraints, which the top does not hold, and the flat run is the
 check of the combined paths.
 

@@ -410,6 +410,29 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 8,214
      - 30b3b39 (signed off at ea6af73)
      - ``top_closure.rst``
+   * - tile from RTL in a clean checkout, the ninth run's (``make signoff``)
+     - ``tr_tile``
+     - sign-off (PASS, recorded)
+     - +19.2
+     - 0.00
+     - +5.4
+     - 0
+     - 0
+     - 8,215
+     - ea6af73 (signed off at afecfa8)
+     - ``top_closure.rst``, ``release.rst``
+   * - top from synthesis on that tile, same checkout; the last ECO stage
+       closed in one pass
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only)
+     - +8.3
+     - 0.00
+     - +7.4
+     - 0
+     - 0
+     - 6,729
+     - ea6af73 (signed off at afecfa8)
+     - ``top_closure.rst``, ``release.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

@@ -1,6 +1,98 @@
-=============
+========
+Releases
+========
+
+Release 1.1
+===========
+
+Release 1.1 is the commit that brings this section (tag ``v1.1``). It holds the RTL of ``b3d999a``, the
+tile's flow with the clock entry buffer of ``30b3b39`` and the top's flow with
+the last ECO stage of ``401b6d9``; its build and sign-off inputs are those of
+``ea6af73``: the commits after it change the hand-off's clock tree path arcs
+(``7882097``, ``flow/handoff/``, which no stage of ``make signoff`` reads),
+the README, the documents and the records in ``runs/``, among them
+``runs/signoff.csv``, which takes this layout's figures. The block is not signed off: the tile passes, and the
+top is open on the static drop alone.
+
+The run of release 1.1
+----------------------
+
+A clean checkout of ``ea6af73`` in a folder of its own, with an empty build
+folder and an empty ``HOME``, ran ``make signoff`` from 08:20 UTC with the
+makefile's thread counts (8 for the tile's stages, 12 for the top's). It built
+the tile from RTL to its views in 46 minutes and the top to the end of its
+global route in 80 minutes more, and was then cut in the top's detailed
+route by the end of a working session. The same checkout, brought to
+``afecfa8``, ran ``make signoff`` again from 10:55 UTC: every finished stage
+was up to date, detailed route started afresh (36 minutes), the two ECO rounds
+and the last ECO stage took 35, 35 and 34 minutes, the final stage and the GDS
+6 minutes, so the top's layout was done at 13:19 UTC, 3 hours 45 minutes of
+building on this machine. Sign-off of the tile then took 8 minutes and the
+top's 36, and the own checks ran after them. An uninterrupted ``make
+signoff`` from an empty folder thus takes about 6 hours 15 minutes on this
+machine: 46 minutes for the tile, 3 hours 45 minutes for the top, 8 and 39
+minutes for the two sign-offs and 59 for the own checks, these last two
+beside ``make handoff``, ``make top-port-arrivals`` and a sign-off run with
+``--record`` in the same checkout. The rerun ended at 15:06 UTC with exit
+status 2 from the three failed own checks: ``signoff: 13 passed, 3 failed``.
+
+Results of release 1.1
+----------------------
+
+.. list-table:: ``make signoff`` of release 1.1
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_tr_tile``, ``build_maupin_tr``
+     - pass: both levels built, the top's last ECO stage closed in one pass
+   * - ``signoff run signoff/tr_tile.toml``
+     - SIGNOFF PASS, 27 checks passed, record passing: setup +19.2 ps at SS,
+       hold +5.4 ps at FF, 29.86 mW, drop 0.24% and 0.26%
+   * - ``signoff run signoff/maupin_tr.toml``
+     - SIGNOFF OPEN, 28 checks passed, open: ir (2.65% and 3.77%); setup
+       +8.3 ps at SS, hold +7.4 ps at FF, clock-pin slew 49.2 ps at TT,
+       516.8 mW; levels, power and record pass
+   * - ``scan_shift`` of each level
+     - pass: one chain of 3,870 in the tile, 18 chains at the top, longest
+       4,617
+   * - ``slvt_share`` of each level
+     - pass: tile 5.49%, top 3.10%
+   * - ``utilization`` of each level
+     - pass: tile 62.38%, top 14.02%
+   * - ``flat_timing``
+     - pass: setup +8.3 ps at SS in ``func``, hold +3.8 ps at FF in both
+       modes
+   * - ``clock_skew``
+     - fail: 103.3 ps at SS; 65.4 ps at TT and 56.4 ps at FF
+   * - ``clock_slew``
+     - fail: 78.1 ps at SS at a top clock buffer's input; 52.9 ps at TT,
+       52.3 ps at FF
+   * - ``idle_power_ratio``
+     - pass: 10.84 mW against 516.8 mW at TT, 2.10%
+   * - ``ir_drop``
+     - fail: 2.89% on VDD and 4.03% on VSS, both levels summed
+   * - ``xprop_reset``
+     - pass
+
+The record check of each level passed against the eighth run's figures in
+``runs/signoff.csv``; a sign-off of both levels with ``--record`` in the same
+checkout then wrote this layout's figures (the tile SIGNOFF PASS, the top
+SIGNOFF OPEN on ir alone, as above), which the release commit holds. Neither
+``make signoff`` nor sign-off was run again at the release commit itself: its
+inputs to both differ from ``afecfa8`` in ``runs/signoff.csv``, now this
+run's own figures, and in the reasons of ``signoff/pending``. The top's
+timing views, written by ``make handoff`` in the same checkout (8 minutes),
+carry the clock tree path arcs of ``7882097``.
+
+The clean checkout's tile differs from the one built by hand before it from
+the same commit's flow (``top_closure.rst``, section Ninth closure run): the
+synthesized netlist and placement are the same, and the clock stage's
+detailed placement ends 0.1 um of HPWL apart, so repeated builds at a fixed
+thread count do not repeat bit for bit here, while the fifth run's did.
+
 Release 1.0
-=============
+===========
 
 Release 1.0 is commit ``a4f37a3``. Its build inputs are those of
 ``b3d999a``, the RTL with the loop hub's rotation formed without a multiplier
@@ -8,8 +100,8 @@ and the flow of the fifth closure run (``top_closure.rst``), and it runs the
 tile's sign-off before the top's in ``make signoff``. The block is not signed
 off: the tile passes, and the top is open on the misses below.
 
-The run
-=======
+The run of release 1.0
+----------------------
 
 A clean checkout of ``9a8435f`` in a folder of its own, with an empty build
 folder and an empty ``HOME``, ran ``make signoff`` from 10:28 UTC with the
@@ -36,8 +128,8 @@ records the figures of this layout. Its build inputs are unchanged, so in the
 same folder, checked out at ``a4f37a3``, ``make signoff`` found every stage of
 both levels up to date and ran sign-off and the project's own checks.
 
-Results
-=======
+Results of release 1.0
+----------------------
 
 The rerun took 83 minutes (exit status 2 from the four failed own checks):
 ten minutes for the tile's sign-off, 35 for the top's, and the own checks
