@@ -86,9 +86,11 @@ TOP_HOLD_MARGIN_PS ?= 10
 # clock drivers resized in the ECO above this slew at SS, 5 ps inside the constraints' limit for the rerouted wires
 TOP_CLOCK_SLEW_PS := 55
 # the specification's limit on the spread of clock arrivals over the registers of both levels, and the margin that
-# the ECO's useful skew keeps from it
+# the ECO's useful skew keeps from it. The flow takes the earliest tile register from the tile's view, which put it
+# 10.5 ps later than flat timing of both levels found it in the ninth closure run (784.8 against 774.3 ps at SS), so
+# a margin of 10 ps kept nothing: the margin is that difference and 10 ps besides.
 TOP_SKEW_LIMIT_PS := 100
-TOP_SKEW_MARGIN_PS := 10
+TOP_SKEW_MARGIN_PS := 20
 
 # routing, signals and clocks up to M7, M8 and M9 left to the grid
 TOP_CLOCK_MIN_ROUTING_LAYER := M6
@@ -266,7 +268,8 @@ TOP_ECO_PASSES ?= 3
 # 90 minutes that flow/stage.sh allows a stage by default (the eighth closure run stopped in its third pass)
 TOP_ECO_LAST_TIMEOUT := 10800
 TOP_ECO_LAST_INPUTS = flow/top/eco_last.sh flow/top/extract.tcl flow/top/eco_last.tcl flow/top/eco_steps.tcl \
-  flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl flow/top/long_nets.tcl \
+  flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl flow/top/eco_clock.tcl \
+  flow/top/long_nets.tcl \
   $(TOP_COMMON) $(TOP_RCX_RULES)
 top-eco-3: top-eco
 	STAGE_TIMEOUT=$(TOP_ECO_LAST_TIMEOUT) $(STAGE) $(TOP) 5_3_eco_3 "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt" \

@@ -5,7 +5,7 @@ Releases
 Release 1.1
 ===========
 
-Release 1.1 is the commit that brings this section (tag ``v1.1``). It holds the RTL of ``b3d999a``, the
+Release 1.1 is commit ``29b59cd`` (tag ``v1.1``), the commit that brought this section. It holds the RTL of ``b3d999a``, the
 tile's flow with the clock entry buffer of ``30b3b39`` and the top's flow with
 the last ECO stage of ``401b6d9``; its build and sign-off inputs are those of
 ``ea6af73``: the commits after it change the hand-off's clock tree path arcs

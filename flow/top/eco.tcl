@@ -38,6 +38,11 @@ lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized clock_lines
 puts "clock drivers resized $resized"
 lassign [split_clock_nets $::env(FLOW_CLOCK_SLEW_PS)] split split_lines
 puts "clock nets split $split"
+# A split's copy joins its driver's input net, which the sizing above had already judged without it. In the ninth
+# closure run the second round's split hung a second BUFx24 on the BUFx2 leaf delay buffer clock_leaf_delay_231,
+# whose sinks then read 78.1 ps at SS against the constraints' 60 ps, so the drivers are sized again after the splits.
+lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized_after clock_after_lines
+puts "clock drivers resized after the splits $resized_after"
 
 # The clock tree stage matched each tap's registers to the tiles' on estimated wires, and the routed tap runs missed
 # that by -42 to +45 ps on the first full-size run, so the taps are balanced again on the extracted wires.
@@ -51,6 +56,8 @@ puts "leaf delay buffers added $leaf_added"
 # useful skew at clock gates whose registers capture the worst setup paths
 # The loop hub's product registers missed setup by 38.8 ps at SS with their launch 113 ps later than their capture,
 # about 45 ps of it the derates on two separate tap runs, which no data-path repair can make up.
+lassign [bound_skewed_gates] unskewed bound_lines
+puts "skew delay buffers removed $unskewed"
 lassign [delay_capture_gates $::env(FLOW_SETUP_MARGIN_PS)] skewed skew_lines
 puts "skew delay buffers added $skewed"
 
@@ -86,6 +93,10 @@ puts $handle "clock nets split, still above $::env(FLOW_CLOCK_SLEW_PS) ps with t
 puts $handle [join $split_lines \n]
 puts $handle "clock nets split $split"
 puts $handle ""
+puts $handle "clock drivers resized after the splits, above $::env(FLOW_CLOCK_SLEW_PS) ps at $::env(FLOW_CORNERS)"
+puts $handle [join $clock_after_lines \n]
+puts $handle "clock drivers resized after the splits $resized_after"
+puts $handle ""
 puts $handle "tap delays, the tiles' registers less the tap's registers before the change (ps)"
 puts $handle [format "%-16s %9s %7s %s %9s" tap registers buffers \
   [join [lmap scene $::env(FLOW_CORNERS) {format %9s $scene}] " "] "left"]
@@ -100,6 +111,10 @@ puts $handle ""
 puts $handle "leaf clock buffers delayed towards the tiles' registers (ps)"
 puts $handle [join $leaf_lines \n]
 puts $handle "leaf delay buffers added $leaf_added"
+puts $handle ""
+puts $handle "clock gates behind skew delay buffers, held to the bound again (ps)"
+puts $handle [join $bound_lines \n]
+puts $handle "skew delay buffers removed $unskewed"
 puts $handle ""
 puts $handle "clock gates delayed for the setup of their registers (ps, delay buffers)"
 puts $handle [join $skew_lines \n]

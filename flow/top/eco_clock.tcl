@@ -295,3 +295,57 @@ proc delay_capture_gates {margin} {
   }
   return [list $added $lines]
 }
+
+# The bound of delay_capture_gates held again on the parasitics in hand: a clock gate behind skew delay buffers
+# whose latest register now comes after the bound loses as many of them, nearest the gate first, as bring it back
+# within it, or all it has; the setup that this takes from the paths into its registers is left to setup repair.
+# Returns the count and the report lines.
+# In the ninth closure run the first round put three delay buffers ahead of spine A's sum gate _34481__copy_1, its
+# registers estimated at 804.0 ps plus three steps of 19.4 ps against 870.5 ps allowed at SS; routed and extracted
+# they came at 877.6 ps, 15 ps later than the estimate, and no later stage looked again: flat timing then read the
+# clock spread over both levels at 103.3 ps at SS against the 100 ps limit.
+proc bound_skewed_gates {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set scene [lindex $::env(FLOW_CORNERS) 0]
+  set step [delay_step $scene]
+  set ceiling [expr {[least_register_arrival $scene] + $::env(FLOW_SKEW_LIMIT_PS) - $::env(FLOW_SKEW_MARGIN_PS)}]
+  set lines [list [format "latest arrival allowed %.1f ps at %s, delay buffer %.1f ps" $ceiling $scene $step] \
+    [format "%-24s %9s %9s %9s" gate latest buffers removed]]
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    # the skew delay buffers ahead of the gate's clock pin, nearest the gate first
+    set chain {}
+    set driver [driver_inst [$gate findITerm CLK]]
+    while {$driver ne "NULL" && [string match htree_delay_skew_* [$driver getName]]} {
+      lappend chain $driver
+      set driver [driver_inst [$driver findITerm A]]
+    }
+    if {$chain eq ""} continue
+    set registers [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {$registers eq ""} continue
+    set latest [tcl::mathfunc::max {*}[lmap register $registers {clock_arrival [get_pins [$register getName]/CLK] $scene}]]
+    set count [expr {min([llength $chain], max(0, int(ceil(($latest - $ceiling) / $step))))}]
+    lappend lines [format "%-24s %9.1f %9d %9d" [$gate getName] $latest [llength $chain] $count]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [lindex $chain $index]
+      set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        set untouchable [$sink isDoNotTouch]
+        $sink setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $sink setDoNotTouch $untouchable
+      }
+      $buffer setDoNotTouch 0
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  return [list $removed $lines]
+}

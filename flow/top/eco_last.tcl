@@ -1,7 +1,12 @@
 # Last ECO round on the routed database of the second, on the parasitics extracted from it, at every corner. It
-# changes no part of the clock tree but the place of a leaf driver: a third round that split clock nets again, as the
-# first two do, took hold at FF from -3.1 to -18.3 ps once extracted, since the new leaves were timed on estimated
-# wires until they were routed. It
+# splits no clock net and adds no clock buffer: a third round that split clock nets again, as the first two do, took
+# hold at FF from -3.1 to -18.3 ps once extracted, since the new leaves were timed on estimated wires until they were
+# routed. It
+#  - in its first pass only, takes skew delay buffers off a clock gate whose latest register comes after the bound on
+#    the clock spread over both levels (bound_skewed_gates), and sizes up a clock driver whose sinks read over the
+#    tree's slew limit (size_clock_drivers), both on the extracted wires: in the ninth closure run the rounds left
+#    spine A's sum registers 2.8 ps after the bound and a BUFx2 leaf delay buffer driving two BUFx24 at 78.1 ps at
+#    SS, and no later step looked at either;
 #  - in its first pass only, moves each clock buffer that leaves a sink over the tree's slew limit to the centre of
 #    its sinks: a leaf that the second round split kept its driver where it stood, 50 um from its farthest register.
 #    Later passes move none. In the eighth closure run each pass that moved one lost 12 to 14 ps once extracted
@@ -16,6 +21,8 @@
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/top/clock.tcl
+source flow/top/eco_clock.tcl
 source flow/top/long_nets.tcl
 source flow/top/eco_steps.tcl
 flow_open $::env(FLOW_ECO_FROM)
@@ -47,6 +54,17 @@ proc pin_of {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 set later_pass [expr {[regexp {_(\d+)$} $::env(FLOW_ECO_TO) -> pass] && $pass > 1}]
+
+# the bound on the clock spread and the tree's slew limit, held on the extracted wires in the first pass
+set unskewed 0
+set bound_lines {}
+set resized 0
+set size_lines {}
+if {!$later_pass} {
+  lassign [bound_skewed_gates] unskewed bound_lines
+  lassign [size_clock_drivers $::env(FLOW_CLOCK_SLEW_PS)] resized size_lines
+}
+puts "skew delay buffers removed $unskewed, clock drivers resized $resized"
 set clock_lines [list [format "%-44s %5s %9s %9s %9s" net sinks slew farthest after]]
 set centred 0
 foreach net [$block getNets] {
@@ -123,6 +141,14 @@ puts $handle "before"
 puts $handle [join $start \n]
 puts $handle "after the repair, changed nets on estimated wires"
 puts $handle [join $repaired \n]
+puts $handle ""
+puts $handle "clock gates behind skew delay buffers, held to the bound again, in the first pass only (ps)"
+puts $handle [join $bound_lines \n]
+puts $handle "skew delay buffers removed $unskewed"
+puts $handle ""
+puts $handle "clock drivers resized above $::env(FLOW_CLOCK_SLEW_PS) ps at $::env(FLOW_CORNERS), in the first pass only"
+puts $handle [join $size_lines \n]
+puts $handle "clock drivers resized $resized"
 puts $handle ""
 puts $handle "clock buffers with a sink over $::env(FLOW_CLOCK_SLEW_PS) ps, moved to the centre of their sinks where that is nearer, in the first pass only (ps, um)"
 puts $handle [join $clock_lines \n]
