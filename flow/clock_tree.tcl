@@ -52,10 +52,26 @@ proc size_clock_drivers {limit} {
     set ladder [dict get $sizes $family]
     set untouchable [$driver isDoNotTouch]
     $driver setDoNotTouch 0
+    # A larger size loads the driver's own input net. Where a port drives that net (the clk and hclk entry
+    # buffers, driven through the port by the constraints' driving cell) no driver can be sized to mend it, so a
+    # step that takes the input over the limit, and over where it stood, is undone and ends the ladder.
+    set inputs [lmap iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getBTerms] eq ""} continue
+      get_pins "[$driver getName]/[[$iterm getMTerm] getName]"
+    }]
+    set input_slew [expr {$inputs eq "" ? 0 : [tcl::mathfunc::max {*}[lmap pin $inputs {get_property $pin slew_max}]]}]
     for {set step [expr {[lsearch -exact $ladder $size] + 1}]} {$step > 0 && $step < [llength $ladder] && $slew > $limit} {incr step} {
       set master [$db findMaster $family[lindex $ladder $step]_$suffix]
       if {$master eq "NULL"} continue
+      set previous [$driver getMaster]
       $driver swapMaster $master
+      if {$inputs ne ""} {
+        set input_after [tcl::mathfunc::max {*}[lmap pin $inputs {get_property $pin slew_max}]]
+        if {$input_after > $limit && $input_after > $input_slew} {
+          $driver swapMaster $previous
+          break
+        }
+      }
       set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
     }
     $driver setDoNotTouch $untouchable

@@ -77,6 +77,10 @@ TOP_REPAIR_PASSES ?= 500
 TOP_CLOCK_LAYER := M6
 TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(TOP_TAG)
 TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_$(TOP_TAG)
+# The clock entry buffers at the clk and hclk pins: the constraints drive each clock port from a BUFx2 with 5 fF on
+# the port, so a BUFx12f's 2.26 fF input left its pin at 59.5 and 60.2 ps at SS in the tenth closure run, against
+# 60 ps. BUFx12 drives as hard from 1.16 fF (51.3 and 52.0 ps on the same layout, 5.3 ps later at SS).
+TOP_CLOCK_ENTRY_BUFFER = BUFx12_ASAP7_75t_$(TOP_TAG)
 TOP_CLOCK_BUFFER_DISTANCE := 80
 # Repeater runs of 75 to 88 um reached 66 to 72 ps of slew at SS, against the constraints' 60 ps.
 TOP_CLOCK_REPEATER_DISTANCE := 55
@@ -152,6 +156,7 @@ top-% check-top: private FLOW_BUMPS = $(TOP_BUILD)/2_4_bumps.toml
 top-%: private FLOW_CLOCK_LAYER = $(TOP_CLOCK_LAYER)
 top-%: private FLOW_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
 top-%: private FLOW_CLOCK_DELAY_BUFFER = $(TOP_CLOCK_DELAY_BUFFER)
+top-%: private FLOW_CLOCK_ENTRY_BUFFER = $(TOP_CLOCK_ENTRY_BUFFER)
 top-%: private FLOW_CLOCK_BUFFER_DISTANCE = $(TOP_CLOCK_BUFFER_DISTANCE)
 top-%: private FLOW_CLOCK_REPEATER_DISTANCE = $(TOP_CLOCK_REPEATER_DISTANCE)
 top-%: private FLOW_CTS_BUFFERS = $(TOP_CTS_BUFFERS)
@@ -209,7 +214,7 @@ top-place: top-global-place
 	  $(call top_openroad,$(TOP_THREADS),flow/top/place.tcl)
 
 # settings of each back-end stage besides those of every stage
-TOP_CTS_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_BUFFER_DISTANCE \
+TOP_CTS_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_ENTRY_BUFFER FLOW_CLOCK_BUFFER_DISTANCE \
   FLOW_CLOCK_REPEATER_DISTANCE FLOW_CTS_BUFFERS FLOW_CLOCK_GATE_FANOUT FLOW_HOLD_MARGIN_PS
 TOP_ROUTE_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_MIN_ROUTING_LAYER FLOW_LAYER_ADJUSTMENT FLOW_ANTENNA_ITERATIONS FLOW_HOLD_MARGIN_PS \
   FLOW_LONG_NET_LENGTH FLOW_CLOCK_DELAY_BUFFER

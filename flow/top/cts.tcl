@@ -8,7 +8,7 @@ set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 set spacing [expr {round($::env(FLOW_CLOCK_BUFFER_DISTANCE) * $micron)}]
 set repeater_spacing [expr {round($::env(FLOW_CLOCK_REPEATER_DISTANCE) * $micron)}]
-foreach setting {FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER} {
+foreach setting {FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_CLOCK_ENTRY_BUFFER} {
   if {[$db findMaster $::env($setting)] eq "NULL"} {
     utl::error FLW 70 "$setting names $::env($setting), which no library holds"
   }
@@ -230,7 +230,7 @@ set tree_runs {}
 set buffer $::env(FLOW_CLOCK_BUFFER)
 set box [[lindex [$clock_port getBPins] 0] getBBox]
 set entry [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-set net [clock_buffer htree_entry $buffer {*}$entry $source_net]
+set net [clock_buffer htree_entry $::env(FLOW_CLOCK_ENTRY_BUFFER) {*}$entry $source_net]
 set net [clock_run htree_trunk $net $entry $root]
 set root_net [clock_buffer htree_root $buffer {*}$root $net]
 set tiles_net [clock_buffer htree_tiles $buffer {*}$root $root_net]
@@ -421,7 +421,7 @@ foreach clock [all_clocks] {
       # an entry buffer at the port, since the port's driver reached the tree 70 um in with a slew of 146 ps at SS
       set sinks [$net getITerms]
       set box [[lindex [[$block findBTerm [get_full_name $source]] getBPins] 0] getBBox]
-      set entry_net [clock_buffer [get_full_name $clock]_entry $buffer [expr {([$box xMin] + [$box xMax]) / 2}] \
+      set entry_net [clock_buffer [get_full_name $clock]_entry $::env(FLOW_CLOCK_ENTRY_BUFFER) [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}] $net]
       foreach sink $sinks {
         $sink disconnect
