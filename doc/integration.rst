@@ -257,9 +257,16 @@ run's views they read, rising:
 They are not flat timing's figures: the models leave out the port driver
 and take each tile's insertion from the tile view's own arcs. At SS the
 earliest ``clk`` arc lies 71.9 ps below flat timing's earliest register and
-the latest 22.7 ps above its latest; why the earliest lies that far below
-was not looked into. For the clock's latency at the registers, use the flat
-figures above. The port capacitance of ``clk`` is 2.38, 2.56 and 2.84 fF at
+the latest 22.7 ps above its latest. Flat timing's figure is the mean of the
+early and late arrivals, with the port's ``BUFx2`` driver; the arc is the
+early arrival alone, without the driver. The flow's own timing of the tenth
+closure run's final database at SS (a probe script, not part of the flow)
+splits the gap into the driver (22.7 ps to the clock entry buffer's input),
+the early derate of the top's tree (31.6 ps between the mean and the early
+arrival at tile 0's clock pin, 483.7 against 452.1 ps with the driver) and
+that of the tile's tree (the tile view's ``min_clock_tree_path`` of 285.0 ps
+against its registers' least mean arrival of 301.4 ps): 70.7 ps in all. For
+the clock's latency at the registers, use the flat figures above. The port capacitance of ``clk`` is 2.38, 2.56 and 2.84 fF at
 SS, TT and FF.
 
 Inside a tile, the registers are clocked 301.4 to 345.2 ps after the edge at

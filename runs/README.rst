@@ -433,6 +433,18 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,729
      - ea6af73 (signed off at afecfa8)
      - ``top_closure.rst``, ``release.rst``
+   * - tenth run: the ninth run's top from its first ECO round with the clock
+       driver sizing and skew bound of ada6e6c, in the project's build folder
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only, not recorded)
+     - +10.4
+     - 0.00
+     - +5.2
+     - 0
+     - 0
+     - 6,712
+     - ada6e6c (signed off at c4f4708)
+     - ``top_closure.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.
