@@ -78,7 +78,8 @@ specification now contains, and the test or run that covers it.
        run's (flow of ``7a594f5``) read the same 2.63% and 3.74%; the eighth
        closure run's, with the tile's current at its new 29.86 mW, 2.65% and
        3.77% (sign-off at ``4baeb11``), and the ninth's, release 1.1, the same
-       (sign-off at ``afecfa8``).
+       (sign-off at ``afecfa8``), as does the eleventh's, release 1.2
+       (``make signoff`` in a clean checkout of ``d741e68``).
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -123,7 +124,13 @@ specification now contains, and the test or run that covers it.
        103.3 ps at SS, a miss (tile 0's interpolator register at 774.3 ps,
        a spine A sum register at 877.6 ps, delayed by three delay buffers for
        setup to an estimate within the 90 ps bound that routing overran by
-       15 ps), 65.4 ps at TT and 56.4 ps at FF.
+       15 ps), 65.4 ps at TT and 56.4 ps at FF. With the bound held again on
+       the extracted wires and a 20 ps margin (``ada6e6c``), the tenth run
+       (the ninth's layout from its first ECO round) reads 83.8 ps at SS, and
+       the eleventh closure run (release 1.2, ``make signoff`` in a clean
+       checkout of ``d741e68``) 88.6 ps at SS (tile 0's interpolator register
+       at 785.8 ps, a loop hub register at 874.4 ps), 55.2 ps at TT and
+       50.2 ps at FF, all within 100 ps.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.

@@ -11,19 +11,18 @@ a west strip, the output stage in an east strip, and the register block, the
 AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. Release 1.1 is the ninth closure run, which
-``make signoff`` built from RTL in a clean checkout (RTL of ``b3d999a``, the
-tile's flow of ``30b3b39`` with its clock entry buffer, the top's of
-``401b6d9``) and signed off there at ``afecfa8``. The tile passes sign-off.
-The top is routed to GDS with no overflow and no router DRC, and passes every
-check of sign-off but the static drop: setup and hold in both modes at every
-corner, slew, clock-pin slew and port skew, the comparison with the RTL, the
-crossing check, DRC, routing and LVS. Flat timing of both levels passes too;
-the clock skew across both levels, the clock tree slew at one top clock buffer
-and the static drop miss. The views of ``make handoff`` were written from
-these layouts in the same checkout, with the clock tree path arcs of
-``7882097``. What the block misses is listed in section Open items. A figure
-in these notes is of the ninth run's layouts unless it names another run.
+The block is not signed off. Release 1.2 is the eleventh closure run, which
+``make signoff`` built from RTL in a clean checkout of ``d741e68`` (RTL of
+``b3d999a``) and signed off there. The tile passes sign-off. The top is
+routed to GDS with no overflow and no router DRC, and passes every check of
+sign-off but the static drop: setup and hold in both modes at every corner,
+slew, clock-pin slew and port skew, the comparison with the RTL, the
+crossing check, DRC, routing and LVS. Flat timing of both levels, the clock
+skew across both levels and the clock tree slew pass too; the static drop
+misses. The views of ``make handoff`` were written from these layouts in the
+same checkout. What the block misses is listed in section Open items. A
+figure in these notes is of the eleventh run's layouts unless it names
+another run.
 
 Hand-off views
 ==============
@@ -69,9 +68,9 @@ level's routed database.
      - none
 
 The physical-only cells are the masters that have supply pins alone: the fill,
-decap and tap cells. ``make handoff`` at commit ``afecfa8`` on the ninth
-run's layouts wrote all 22 views in 8 minutes. Its ``maupin_tr.v`` keeps
-46,454 standard cells and the 16 tiles and leaves out 199,898 physical-only
+decap and tap cells. ``make handoff`` at commit ``d741e68`` on the eleventh
+run's layouts wrote all 22 views in 6 minutes. Its ``maupin_tr.v`` keeps
+46,393 standard cells and the 16 tiles and leaves out 199,904 physical-only
 cells, and its ``tr_tile.v`` keeps 61,404 cells and leaves out 62,363.
 
 A few of the views differ from what the usual flow writes:
@@ -178,12 +177,13 @@ frequency relation. The only paths between them are the request and
 acknowledge handshake of the register block, which crosses through two-flop
 synchronizers, and the compute reset flag that the slave reads through a third.
 
-``clk`` enters at the middle of the south edge. An H-tree of ``BUFx12f``
-buffers carries it north to the centre of the die, and from there along the
+``clk`` enters at the middle of the south edge through a ``BUFx12`` entry
+buffer beside its pin, and an H-tree of ``BUFx12f`` buffers carries it north to the centre of the die, and from there along the
 spines to the sixteen tile clock gates and, through eight group buffers, to the
 tap runs of the top's own registers. Delay buffers at each tap bring the mean
 clock arrival of the top's registers to that of the tiles' registers. ``hclk``
-enters among the AHB-Lite pins through a buffer beside its pin and clocks only
+enters among the AHB-Lite pins through a ``BUFx12`` entry buffer beside its
+pin and clocks only
 the south strip. The constraints hold every pin of both trees to a slew of
 60 ps (``set_max_transition -clock_path``), so the trees carry a repeater every
 55 um and each tile's clock gate is an ``ICGx4``.
@@ -203,28 +203,33 @@ registers' clock arrivals, midway between early and late, as follows:
      - Registers
    * - ``clk``
      - SS
-     - 774.3
-     - 877.6
-     - 66,541; earliest in tile 0, latest ``u_spine_a.sum[45]_reg``
+     - 785.8
+     - 874.4
+     - 66,541; earliest in tile 0, latest ``u_loop_hub.imag_cosine[11]_reg``
    * - ``clk``
      - TT
-     - 584.0
-     - 649.3
-     - the same registers
+     - 591.6
+     - 646.8
+     - earliest in tile 11, latest the same
    * - ``clk``
      - FF
-     - 468.3
-     - 524.6
-     - two transport window registers of the input stage
+     - 478.1
+     - 528.3
+     - earliest in spine B, latest in tile 7
    * - ``hclk``
      - SS
-     - 121.1
-     - 180.2
+     - 127.4
+     - 186.5
      - 85, in the south strip
    * - ``hclk``
+     - TT
+     - 92.4
+     - 136.3
+     - the same registers
+   * - ``hclk``
      - FF
-     - 70.1
-     - 105.5
+     - 73.2
+     - 108.6
      - the same registers
 
 The timing models give the clock insertion from each clock port to the
@@ -234,8 +239,8 @@ the eighth run's views at FF the latest rising path, 311.8 ps, lay below the
 earliest, 444.1 ps), for a reason not found, so from commit ``7882097`` the
 hand-off writes those arcs from the arrivals: the earliest and latest arrival
 over the top's register clock pins and over each tile's clock pin plus the
-tile view's own clock tree path, counted from the clock's edge. In the ninth
-run's views they read, rising:
+tile view's own clock tree path, counted from the clock's edge. In the
+eleventh run's views they read, rising:
 
 .. list-table:: Clock tree path arcs of the ``maupin_tr`` timing models (ps)
    :header-rows: 1
@@ -246,18 +251,19 @@ run's views they read, rising:
      - TT
      - FF
    * - ``clk``
-     - 702.4 to 900.3
-     - 528.5 to 668.9
-     - 422.8 to 541.7
+     - 714.3 to 899.5
+     - 541.1 to 668.4
+     - 433.2 to 538.6
    * - ``hclk``
-     - 77.5 to 154.3
-     - 60.1 to 117.0
-     - 50.5 to 96.4
+     - 85.2 to 162.7
+     - 65.5 to 122.9
+     - 54.6 to 100.9
 
 They are not flat timing's figures: the models leave out the port driver
 and take each tile's insertion from the tile view's own arcs. At SS the
-earliest ``clk`` arc lies 71.9 ps below flat timing's earliest register and
-the latest 22.7 ps above its latest. Flat timing's figure is the mean of the
+earliest ``clk`` arc lies 71.5 ps below flat timing's earliest register and
+the latest 25.1 ps above its latest (71.9 and 22.7 ps in the ninth run).
+Flat timing's figure is the mean of the
 early and late arrivals, with the port's ``BUFx2`` driver; the arc is the
 early arrival alone, without the driver. The flow's own timing of the tenth
 closure run's final database at SS (a probe script, not part of the flow)
@@ -266,8 +272,11 @@ the early derate of the top's tree (31.6 ps between the mean and the early
 arrival at tile 0's clock pin, 483.7 against 452.1 ps with the driver) and
 that of the tile's tree (the tile view's ``min_clock_tree_path`` of 285.0 ps
 against its registers' least mean arrival of 301.4 ps): 70.7 ps in all. For
-the clock's latency at the registers, use the flat figures above. The port capacitance of ``clk`` is 2.38, 2.56 and 2.84 fF at
-SS, TT and FF.
+the clock's latency at the registers, use the flat figures above. The port
+capacitance of ``clk`` is 1.29, 1.38 and 1.52 fF at SS, TT and FF, and that
+of ``hclk`` 1.36, 1.46 and 1.59 fF: from ``d741e68`` each clock pin drives a
+``BUFx12`` entry buffer beside it (2.38, 2.56 and 2.84 fF with the
+``BUFx12f`` of release 1.1).
 
 Inside a tile, the registers are clocked 301.4 to 345.2 ps after the edge at
 its clock pin at SS (mean 323.7 ps; 197.9 ps at FF) with 46 ps of transition
@@ -470,12 +479,12 @@ the sum to 2%.
      - 1.5%
      - 2.65% (18.6 mV, tile 9)
      - 3.77% (26.4 mV, tile 12)
-     - top sign-off of the ninth run's layout at ``afecfa8``
+     - top sign-off of the eleventh run's layout (release 1.2)
    * - tile, pins to cells
      - 0.5%
      - 0.24% (1.70 mV)
      - 0.26% (1.82 mV)
-     - tile sign-off, ninth run's layout
+     - tile sign-off, eleventh run's layout
    * - both levels
      - 2%
      - 2.89%
@@ -522,17 +531,17 @@ Power
      - Power
      - Source
    * - full load
-     - 516.8 mW, sixteen tiles at 29.86 mW each (477.7 mW) and 39.1 mW in
+     - 516.9 mW, sixteen tiles at 29.86 mW each (477.7 mW) and 39.2 mW in
        the top's own cells
-     - sign-off's power check of the ninth run's layout on the top
-       testbench's workload run (at ``afecfa8``), each tile at its own
+     - sign-off's power check of the eleventh run's layout on the top
+       testbench's workload run (release 1.2), each tile at its own
        sign-off figure
    * - idle
-     - 10.84 mW, 2.10% of full load against a limit of 15%: 9.02 mW in the
-       top's own cells, 1.82 mW in the sixteen tiles, and 8.16 mW of the
+     - 10.88 mW, 2.11% of full load against a limit of 15%: 9.07 mW in the
+       top's own cells, 1.82 mW in the sixteen tiles, and 8.21 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the ninth run's layout
+       idle power check on the eleventh run's layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -581,19 +590,12 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The layouts of the ninth closure run (release 1.1) miss the following, each
-recorded in sign-off's pending list or in the project's own checks:
+The layouts of the eleventh closure run (release 1.2) miss the following,
+each recorded in sign-off's pending list or in the project's own checks:
 
 * Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
   2.89% and 4.03% for both levels against 2%. Three grids were tried; what
   limits it is the M6 and M7 room over the tiles.
-* Clock skew across both levels of 103.3 ps at SS against 100 ps, between
-  tile 0's earliest register and spine A's sum registers, which the top's
-  flow delays for the setup of the tiles' detector sums; routed, they came
-  15 ps later than the flow had reckoned.
-* Clock tree slew of 78.1 ps at SS against the constraints' 60 ps at the
-  inputs of two top clock buffers driven by one small leaf delay buffer.
-  Every tile tree root is within 60 ps with the tile's clock entry buffer.
 * The top delivers the tile's broadcast inputs up to 257 ps after the tile's
   input budget and takes up to 286 ps more than its output budget (Maupin-TR
   specification, section Tile port budgets); flat timing of both levels

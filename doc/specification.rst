@@ -965,15 +965,15 @@ tile's registers.
 Every minimum delay is 0 ps: a tile input may change at the tile's mean clock
 arrival, and a tile output is taken no earlier.
 
-The budgets were measured against the ninth closure run's routed and
-extracted top with ``make top-port-arrivals`` (``flow/top/port_arrivals.tcl``,
-one corner a session): the reference of each tile is its clock pin's arrival,
-midway between early and late, plus the tile's mean register arrival from its
-abstract; inputs give the latest arrival at SS and the earliest at FF, outputs
-the part of the cycle that the top takes after the pin at SS, each the worst
-over the sixteen tiles:
+The budgets were measured against the eleventh closure run's (release 1.2)
+routed and extracted top with ``make top-port-arrivals``
+(``flow/top/port_arrivals.tcl``, one corner a session): the reference of each
+tile is its clock pin's arrival, midway between early and late, plus the
+tile's mean register arrival from its abstract; inputs give the latest
+arrival at SS and the earliest at FF, outputs the part of the cycle that the
+top takes after the pin at SS, each the worst over the sixteen tiles:
 
-.. list-table:: Tile ports against the top, ninth closure run (ps)
+.. list-table:: Tile ports against the top, eleventh closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -983,36 +983,36 @@ over the sixteen tiles:
      - Budget (max)
    * - ``cfg_wr_data``
      - 512
-     - 699
-     - -2
+     - 710
+     - 2
      - 450
    * - ``cfg_wr_addr``, ``cfg_wr_en``, ``cfg_commit``
      - 144
-     - 707
-     - 9
+     - 703
+     - 17
      - 450
    * - ``phs_base``, ``phs_step``, ``phs_scale``
      - 1,024
-     - 659
+     - 647
      - -2
      - 450
    * - ``win_data``, ``win_valid``
      - 1,360
-     - 650
-     - -14
+     - 646
+     - -15
      - 450
    * - ``scan_in``
      - 16
-     - 614
-     - 16
+     - 610
+     - 11
      - 450
    * - ``rst_n``
      - 16
-     - 302
-     - -4
+     - 296
+     - -5
      - 300
 
-.. list-table:: Tile outputs against the top, ninth closure run (ps)
+.. list-table:: Tile outputs against the top, eleventh closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -1021,42 +1021,45 @@ over the sixteen tiles:
      - Budget (max)
    * - ``sym_data``
      - 1,024
-     - 527
+     - 511
      - 500
    * - ``sym_valid``
      - 64
-     - 659
+     - 636
      - 500
    * - ``ted_sum``
      - 640
-     - 786
+     - 779
      - 500
    * - ``ted_valid``
      - 16
-     - 625
+     - 579
      - 500
    * - ``scan_out``
      - 16
-     - 676
+     - 639
      - 500
 
 ``tile_index`` is tied per tile and ``scan_en`` held by the constraints, so
-neither is timed. The eighth run's figures, on the tile without its clock
+neither is timed. The ninth run's figures were 699 ps for ``cfg_wr_data``,
+707 ps for ``cfg_wr_addr``, ``cfg_wr_en`` and ``cfg_commit``, 650 ps for
+``win_data``, 302 ps for ``rst_n`` and 786 ps for ``ted_sum`` at SS, the
+earliest input -14 ps at FF; the eighth run's, on the tile without its clock
 entry buffer, were 695 ps for ``cfg_wr_data``, 713 ps for ``win_data`` and
 750 ps for ``ted_sum`` at SS, the earliest input -20 ps at FF (``rst_n``);
 the seventh run's (``cfg_wr_data`` 707 ps, ``win_data`` 606 ps, ``ted_sum``
 730 ps at SS) came from a script that was not kept in the repository.
 
-The top delivers the broadcast inputs 164 to 257 ps after their budget and
-``rst_n`` 2 ps after its own, and takes up to 286 ps more than the budget
-after the detector sums, while the
+The top delivers the broadcast inputs 125 to 260 ps after their budget,
+``rst_n`` within its own (296 ps against 300), and takes up to 279 ps more
+than the budget after the detector sums, while the
 tile's own paths from and to those pins are short: the tile's registers take
 every input in the first stage and drive every output from a register.
-The earliest inputs arrive up to 14 ps before the 0 ps minimum at FF
+The earliest inputs arrive up to 15 ps before the 0 ps minimum at FF
 (``win_data``). Flat timing of both levels in that run, on the
 final netlists and extracted parasitics in both modes at SS, TT and FF,
-meets every path across the tile boundary (worst setup +8.3 ps at SS, worst
-hold +3.8 ps at FF), so the budgets were not derived again: they are the
+meets every path across the tile boundary (worst setup +9.5 ps at SS, worst
+hold +4.1 ps at FF), so the budgets were not derived again: they are the
 tile's own constraints, which the top does not hold, and the flat run is the
 check of the combined paths.
 

@@ -445,6 +445,29 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,712
      - ada6e6c (signed off at c4f4708)
      - ``top_closure.rst``
+   * - tile from RTL in a clean checkout, the eleventh run's (``make signoff``)
+     - ``tr_tile``
+     - sign-off (PASS, recorded)
+     - +19.2
+     - 0.00
+     - +5.4
+     - 0
+     - 0
+     - 8,215
+     - d741e68
+     - ``top_closure.rst``, ``release.rst``
+   * - top from synthesis on that tile, same checkout, with the ``BUFx12``
+       clock entry buffers; the last ECO stage closed in two passes
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only, recorded)
+     - +9.5
+     - 0.00
+     - +8.1
+     - 0
+     - 0
+     - 6,726
+     - d741e68
+     - ``top_closure.rst``, ``release.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

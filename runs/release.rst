@@ -2,6 +2,103 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is the commit that brought this section, tagged ``v1.2``. Its
+build and sign-off inputs are those of ``d741e68``: the RTL of ``b3d999a``,
+the tile's flow with the clock entry buffer of ``30b3b39``, and the top's flow
+with the ECO changes of ``ada6e6c`` (clock drivers sized again after the net
+splits, delayed clock gates held to the skew bound on the parasitics in hand,
+a 20 ps skew margin) and the ``BUFx12`` clock entry buffers of ``d741e68``.
+The commits after it change the README, the documents, the reasons in
+``signoff/pending`` and the records in ``runs/``, among them
+``runs/signoff.csv``, which takes this layout's figures. The block is not
+signed off: the tile passes, and the top is open on the static drop alone.
+
+The run of release 1.2
+----------------------
+
+A clean checkout of ``d741e68`` in a folder of its own, with an empty build
+folder and an empty ``HOME``, ran ``make signoff`` from 17:13 UTC with the
+makefile's thread counts (8 for the tile's stages, 12 for the top's). While
+it built the tile, the same machine was signing off and checking the tenth
+closure run in the project's build folder. The tile's stages took 33 minutes
+and the top's 2 hours 53 minutes (clock tree 7, global route 36, detailed
+route 22, the ECO rounds 21 and 37, the last ECO stage 40 in two passes, the
+final stage and GDS 4), so the layout was done at 20:39 UTC, 3 hours 26
+minutes after the start.
+
+The top's sign-off in that run was killed by the kernel's out-of-memory
+handler at 20:50 UTC, in its grid step, while a sign-off of the top with
+``--record`` and ``make handoff`` ran beside it in the same checkout (the
+sign-off's process held 8.7 GB). That run, and the record sign-off, were
+stopped, and ``make signoff`` was run again in the same checkout from 20:57
+UTC: every stage of both levels was up to date, the tile's sign-off took 8
+minutes, the top's 26, and the own checks 45, 79 minutes in all. The record sign-off
+of the top ran again beside the own checks with ``-j 4``. An uninterrupted
+``make signoff`` from an empty folder takes about 5 hours 15 minutes: 33 minutes for the tile, 2 hours 53 minutes for
+the top, 8 and 26 minutes for the two sign-offs and 45 for the own checks on this machine.
+The rerun ended at 22:16 UTC with exit status 2 from the failed own check: ``signoff: 15 passed, 1 failed``.
+
+Results of release 1.2
+----------------------
+
+.. list-table:: ``make signoff`` of release 1.2
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_tr_tile``, ``build_maupin_tr``
+     - pass: both levels built, the top's last ECO stage closed in two passes
+       (+9.5 ps of setup at SS and +10.0 ps of hold at FF, extracted)
+   * - ``signoff run signoff/tr_tile.toml``
+     - SIGNOFF PASS, 27 checks passed: setup +19.2 ps at SS, hold +5.4 ps at
+       FF, 29.86 mW, drop 0.24% and 0.26% (the same figures as release 1.1)
+   * - ``signoff run signoff/maupin_tr.toml``
+     - SIGNOFF OPEN, 28 checks passed, open: ir (2.65% and 3.77%); setup
+       +9.5 ps at SS, hold +8.1 ps at FF, clock-pin slew 49.6 ps at TT, port
+       skew 19.1 ps at SS on ``clk``, 516.9 mW, 46,393 placed cells; levels,
+       power and record pass
+   * - ``scan_shift`` of each level
+     - pass: one chain of 3,870 in the tile, 18 chains at the top, longest
+       4,617
+   * - ``slvt_share`` of each level
+     - pass: tile 5.49%, top 3.14%
+   * - ``utilization`` of each level
+     - pass: tile 62.38%, top 14.02%
+   * - ``flat_timing``
+     - pass: setup +9.5 ps at SS in ``func``, hold +4.1 ps at FF in both
+       modes
+   * - ``clock_skew``
+     - pass: 88.6 ps at SS (tile 0 at 785.8 ps to
+       ``u_loop_hub.imag_cosine[11]_reg`` at 874.4 ps); 55.2 ps at TT, 50.2
+       ps at FF
+   * - ``clock_slew``
+     - pass: 54.0 ps at SS at a tile's tree root input
+       (``g_tile[11].u_tile/clkbuf_0_clk/A``); 51.8 ps at TT, 51.6 ps at FF
+   * - ``idle_power_ratio``
+     - pass: 10.88 mW against 516.9 mW at TT, 2.11% (the top's own cells 9.07
+       mW, the tiles 16 x 0.11 mW, the clock trees of both levels 8.21 mW)
+   * - ``ir_drop``
+     - fail: 2.89% on VDD and 4.03% on VSS, both levels summed
+   * - ``xprop_reset``
+     - pass
+
+The record check of the top passed against release 1.1's figures in
+``runs/signoff.csv``, that of the tile against the same figures that the
+tile's record sign-off of this checkout had written over them. A sign-off of
+both levels with ``--record`` in the same checkout wrote this layout's
+figures (the tile SIGNOFF PASS, the top SIGNOFF OPEN on ir alone, with the same
+figures as above), which the release
+commit holds. The top's hand-off views, written by ``make handoff`` in the
+same checkout (6 minutes), carry the clock port capacitance of the
+``BUFx12`` entry buffer (``clk`` 1.29, 1.38 and 1.52 fF at SS, TT and FF,
+against 2.38, 2.56 and 2.84 fF in release 1.1). Neither ``make signoff`` nor
+sign-off was run again at the release commit itself: its inputs to both
+differ from ``d741e68`` in ``runs/signoff.csv``, now this run's own figures,
+and in the reasons of ``signoff/pending``.
+
 Release 1.1
 ===========
 

@@ -6,19 +6,19 @@ maupin_tr,bench_samples_per_kcycle,32000
 maupin_tr,bench_symbols_per_kcycle,26672
 maupin_tr,bench_workload_end_ns,2209
 maupin_tr,bench_workload_start_ns,1268
-maupin_tr,cell_area_um2,6729.31
+maupin_tr,cell_area_um2,6725.67
 maupin_tr,core_area_um2,282343
 maupin_tr,die_area_um2,284644
 maupin_tr,excepted_endpoints,968
 maupin_tr,exceptions,15
-maupin_tr,hold_slack_ns,0.007436
+maupin_tr,hold_slack_ns,0.008118
 maupin_tr,max_delays_ns,0.941
 maupin_tr,period_ns,0.941
-maupin_tr,power_mw,516.822
-maupin_tr,setup_slack_ns,0.0083
+maupin_tr,power_mw,516.872
+maupin_tr,setup_slack_ns,0.009543
 maupin_tr,synth_cells,22331
 maupin_tr,timed_endpoints,27737
-maupin_tr,wire_length_um,1.08915e+06
+maupin_tr,wire_length_um,1.08942e+06
 tr_tile,cell_area_um2,8214.52
 tr_tile,core_area_um2,13167.6
 tr_tile,die_area_um2,13667.9
