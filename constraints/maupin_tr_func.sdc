@@ -86,7 +86,8 @@ if {[info exists ::flow_scan_free]} {
 }
 
 # compute reset
-# rst_n asserts asynchronously, so it is bounded to one compute cycle, the time the compute side has to see it
+# rst_n asserts asynchronously at the synchronizer's two flops, and their capture register takes the assertion on one
+# clk edge for every copy of the compute reset; the port's paths are bounded to one compute cycle
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 # removal at the synchronizer is left out because rst_n releases through two flops
 set_false_path -hold -from [get_ports rst_n]

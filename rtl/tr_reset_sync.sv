@@ -7,6 +7,7 @@ module tr_reset_sync (
 
   logic stage_1;
   logic stage_2;
+  logic capture;
 
   // asynchronous assert, synchronous release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,7 +20,13 @@ module tr_reset_sync (
     end
   end
 
+  // one register takes the asynchronous assertion on one clk edge; every copy of the compute reset samples this
+  // register, so that all copies assert, and release, in the same cycle
+  always_ff @(posedge clk) begin
+    capture <= stage_2;
+  end
+
   // scan bypass so that test controls the reset directly
-  assign rst_sync_n = scan_mode ? rst_n : stage_2;
+  assign rst_sync_n = scan_mode ? rst_n : capture;
 
 endmodule

@@ -59,7 +59,7 @@ output_ns = [0.0, 0.425]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the compute reset asserts asynchronously and is released through the two-flop synchronizer u_reset_sync"
+reason = "the compute reset asserts asynchronously at the two flops of the synchronizer u_reset_sync, which release it, and reaches every copy of the compute reset through the synchronizer's capture register"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -808,7 +808,7 @@ module maupin_tr_tb;
     logic [127:0] sums_new;
     out_index = int'((cycle + 8) % 16);
     spine_index = int'((cycle + 9) % 16);
-    accepted = driven_valid && (edges_out_of_reset >= 4);
+    accepted = driven_valid && (edges_out_of_reset >= 5);
 
     if (ambiguity_kind == AMBIGUITY_BOUNDARY) begin
       if (boundary_new_seen || (commit_done && clk_rise_time > commit_done_time)) begin
@@ -952,12 +952,12 @@ module maupin_tr_tb;
         edges_out_of_reset = 0;
         reset_register_model();
 
-        // the top registers the synchronizer output at the first rising edge,
-        // so sym_valid is zero from the second on. The tiles see the reset one
-        // edge later, and their symbols may still load sym_data at the second
-        // and third edges.
-        for (longint later = cycle + 2; later <= cycle + 9; later++) begin
-          expect_loadable[int'(later % 16)] = (later <= cycle + 3) ? expect_valid[int'(later % 16)] : '0;
+        // the synchronizer's capture register takes the assertion at the first
+        // rising edge and its copies at the second, so sym_valid is zero from
+        // the third on. The tiles see the reset one edge later, and their
+        // symbols may still load sym_data at the third and fourth edges.
+        for (longint later = cycle + 3; later <= cycle + 10; later++) begin
+          expect_loadable[int'(later % 16)] = (later <= cycle + 4) ? expect_valid[int'(later % 16)] : '0;
           expect_valid[int'(later % 16)] = '0;
           expect_ambiguous[int'(later % 16)] = 1'b0;
         end

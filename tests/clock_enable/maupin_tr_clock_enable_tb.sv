@@ -109,7 +109,7 @@ module maupin_tr_clock_enable_tb;
       rises[rise] = 1'b1;
       reset_index[fall] = fall_cycle.size() - 1;
       reset_index[rise] = fall_cycle.size() - 1;
-      for (int n = fall; n <= rise + 2; n++) samples_dropped[n] = 1'b1;
+      for (int n = fall + 1; n <= rise + 3; n++) samples_dropped[n] = 1'b1;
       if ($urandom_range(4) == 0) begin
         fall = rise + $urandom_range(12, 1);
       end else begin
@@ -160,7 +160,7 @@ module maupin_tr_clock_enable_tb;
 
   task automatic build_model();
     foreach (fall_cycle[i]) begin
-      open_window(reset_window, fall_cycle[i] + 2, rise_cycle[i] + 3);
+      open_window(reset_window, fall_cycle[i] + 3, rise_cycle[i] + 4);
     end
     for (int n = 0; n < CYCLES; n++) begin
       taken[n] = smp_block[n] && !samples_dropped[n];
@@ -390,8 +390,8 @@ module maupin_tr_clock_enable_tb;
       if (n > first_checked && expected[n - 1] && !expected[n]) stops++;
     end
     foreach (rise_cycle[i]) begin
-      if (smp_block[rise_cycle[i] + 2]) releases_dropped++;
-      if (taken[rise_cycle[i] + 3]) releases_taken++;
+      if (smp_block[rise_cycle[i] + 3]) releases_dropped++;
+      if (taken[rise_cycle[i] + 4]) releases_taken++;
     end
   endtask
 
@@ -404,7 +404,7 @@ module maupin_tr_clock_enable_tb;
     plan_resets();
     plan_blocks();
     build_model();
-    first_checked = fall_cycle[0] + 2;
+    first_checked = fall_cycle[0] + 3;
 
     wait (cycle == CYCLES - 1);
     @(posedge clk);
