@@ -1,10 +1,10 @@
 # checks of every landing
 SIGNOFF_CI_OUT := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-model ci-function-tile ci-function-top ci-xprop ci-clock-enable ci-top-early
+.PHONY: ci ci-model ci-function-tile ci-function-top ci-xprop ci-clock-enable ci-reset-capture ci-top-early
 
-ci: ci-model ci-function-tile ci-function-top ci-xprop ci-clock-enable check-tile ci-top-early
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-model ci-function-tile ci-function-top ci-xprop ci-clock-enable ci-reset-capture check-tile ci-top-early
+	@echo "ci: 8 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_merge_views.py
@@ -21,6 +21,10 @@ ci-xprop:
 # the tile clock enables against the specification's windows, at the top and on the unit
 ci-clock-enable:
 	tests/clock_enable/run.sh
+
+# the compute reset's copies with a delay of their own each, against a commit or write in flight
+ci-reset-capture:
+	tests/reset_capture/run.sh
 
 # the top's constraints on its synthesized netlist, with the tile by its RTL ports
 ci-top-early: top-synth
