@@ -141,6 +141,10 @@ signoff-faults:
 	@$(call fault_step,ir_level_sum,^FAIL ir_drop: [0-9]+ misses,$(IR_CMD) --top-signoff tests/faults/ir_level_sum/$(TOP) \
 	  --tile-signoff tests/faults/ir_level_sum/$(TILE))
 	@$(call fault_step,xprop_psi_reset,XPROP FAIL,tests/xprop/run.sh --fault tests/faults/xprop_psi_reset.patch)
+	@mkdir -p $(FAULTS)/reset_capture_async && cp -r rtl $(FAULTS)/reset_capture_async && \
+	  patch -d $(FAULTS)/reset_capture_async -p1 -i $(CURDIR)/tests/faults/reset_capture_async.patch \
+	  > $(FAULTS)/reset_capture_async/patch.log
+	@$(call fault_step,reset_capture_async,RESET CAPTURE FAIL: [0-9]+ of,tests/reset_capture/run.sh $(FAULTS)/reset_capture_async/rtl)
 	@passed=$$(grep -c '^PASS' $(FAULT_RESULTS)); failed=$$(grep -c '^FAIL' $(FAULT_RESULTS)); \
 	  cat $(FAULT_RESULTS); echo "signoff-faults: $$passed failed as they must, $$failed did not"; \
-	  [ "$$failed" -eq 0 ] && [ "$$passed" -eq 10 ]
+	  [ "$$failed" -eq 0 ] && [ "$$passed" -eq 11 ]
