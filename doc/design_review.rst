@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second review of the plan added cases 13
 to 15, and the model study, the first synthesis and the first placements found
-cases 16 to 19 in the design as built, and the routed top case 20. Each row gives the failing case as found, its severity, the fix that the
+cases 16 to 19 in the design as built, the routed top case 20, and an analysis of the released RTL case 21. Each row gives the failing case as found, its severity, the fix that the
 specification now contains, and the test or run that covers it.
 
 .. list-table::
@@ -276,3 +276,22 @@ specification now contains, and the test or run that covers it.
        fifth closure run) meets setup at every corner at sign-off, +11.1 ps
        at SS, where the layout before it missed by 32.2 ps; after the last
        ECO stage (sixth closure run) +10.9 ps, with hold met as well.
+   * - 21
+     - The compute reset's synchronizer cleared its output asynchronously,
+       and nineteen registers (the top's, the input and output stages' and
+       one beside each tile) took that edge as data. Copies whose wires put
+       the edge on either side of a ``clk`` edge asserted one cycle apart,
+       so a commit or row write in flight could reach the banks of some
+       tiles and not others, and ``sym_valid`` could clear one edge late.
+       Zero-delay simulation always took the edge on the same cycle.
+     - serious
+     - A capture register behind the synchronizer takes both edges on one
+       ``clk`` edge, and every copy samples it (RTL change after the freeze,
+       with the failing test as its reason). Assertion and release reach the
+       copies one cycle later, and the specification's reset counts and
+       clock-enable windows give the new cycles.
+     - The compute reset capture test (``tests/reset_capture``, in ``make
+       ci``): each copy's input has its own delay within the cycle and
+       ``rst_n`` falls at 48 offsets with a token at six depths; it fails on
+       the old synchronizer (793 of 864 events apart) and passes on the new.
+       The top bench and the clock-enable test with the new counts.

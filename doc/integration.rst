@@ -353,9 +353,9 @@ The specification's port limits ask for these budgets in ``func`` mode, with
 at least 100 ps on the scan ports, and for at least 380 ps at every input and
 425 ps at every output in ``shift`` mode. The compute scan ports carry nothing
 while ``scan_en`` is low, so in ``func`` mode they get only 100 ps of the cycle
-outside the block. In ``func`` mode ``rst_n`` is an asynchronous input that the
-compute side must see within one ``clk`` cycle, and its release goes through
-the synchronizer, so it has no input delay.
+outside the block. In ``func`` mode ``rst_n`` is an asynchronous input that must reach the
+synchronizer within one ``clk`` cycle, and its release goes through the
+synchronizer, so it has no input delay.
 
 Resets
 ======
@@ -368,18 +368,23 @@ Resets
      - Minimum low time
      - First accepted after release
    * - ``rst_n``
-     - 16 ``clk`` cycles with ``clk`` running
-     - the block on ``smp_*`` at the fourth rising ``clk`` edge after
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles, whichever is longer, with both
+       clocks running
+     - the block on ``smp_*`` at the fifth rising ``clk`` edge after
        ``rst_n`` rises, and an AHB transfer whose address phase is sampled at
        the fifth or a later rising ``hclk`` edge
    * - ``hresetn``
-     - 4 ``hclk`` cycles with both clocks running
+     - 4 ``hclk`` cycles and 4 ``clk`` cycles, whichever is longer, with both
+       clocks running
      - an AHB transfer in the first cycle after ``hresetn`` rises
 
 ``rst_n`` asserts asynchronously and is released through a synchronizer inside
-the block. A transfer sampled at the first or second ``hclk`` edge after
-``rst_n`` rises gets ERROR, and one at the third or fourth can get either
-response. ``hresetn`` must be released on an ``hclk`` edge. No order between
+the block. A transfer sampled at the first, second or third ``hclk`` edge after
+``rst_n`` rises gets ERROR, and one at the fourth can get either response.
+These counts hold at the nominal periods. At other periods a transfer sampled
+at the first or second rising ``hclk`` edge after the rise, or within 3 ``clk``
+cycles and 1 ``hclk`` cycle of it, gets ERROR, and one sampled later than 4
+``clk`` cycles and 3 ``hclk`` cycles after it is performed. ``hresetn`` must be released on an ``hclk`` edge. No order between
 the two resets is required, because a transfer issued while the compute domain
 is in reset gets ERROR and changes nothing. ``scan_mode`` must be low in
 function mode, because it bypasses the ``rst_n`` synchronizer. What each reset
@@ -395,10 +400,15 @@ is:
 
 #. Release both resets and wait for the first accepted transfer.
 #. Write ``COEF[0]`` to ``COEF[PHASES-1]`` and ``BE_TAP[0]`` to ``BE_TAP[3]``.
-   ``PHASES`` can be read from ``INFO`` bits 6:0.
+   ``PHASES`` can be read from ``INFO`` bits 6:0. ``BE_TAP[q]`` =
+   round(127 exp(-j pi ``W_NOM`` (q - 1))), ``W_NOM`` as a fraction of 2^24,
+   which puts the lock point at the symbol centre.
 #. Write 1 to ``COMMIT``.
 #. Write ``W_NOM``, ``W_MIN``, ``W_MAX`` and ``PHS_SCALE``, and
-   ``LOCK_THRESH`` if the reset value does not suit. ``PHS_SCALE`` is
+   ``LOCK_THRESH`` if the reset value does not suit. ``LOCK_THRESH`` is about
+   half the locked ``lock_level`` at a sample rms of 11 LSB per part with
+   those taps, and ``lock_level`` scales with the square of the sample
+   amplitude. ``PHS_SCALE`` is
    ``PHASES`` times ``2^33 / W_NOM``, rounded to the nearest integer like its
    reset value.
 #. Write ``CTRL`` with ``LOOP_EN`` set and the chosen ``KP`` and ``KI``. The

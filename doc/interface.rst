@@ -211,9 +211,10 @@ The data of a slot is loaded only in a cycle in which its ``sym_valid`` bit is
 1. In other cycles it holds the last symbol of that slot. The data
 registers have no reset, so a slot reads as unknown until its first valid
 symbol after power-up. The one exception follows ``rst_n``: ``sym_valid`` is
-cleared from the second rising ``clk`` edge after ``rst_n`` falls, while the
-tiles are still in mid-block, so at that edge and the next a slot's data can
-take the symbol that was due there without its ``sym_valid`` bit. After that
+cleared from the third rising ``clk`` edge after ``rst_n`` falls (the fourth
+when the fall comes within a setup time of the first), while the tiles are
+still in mid-block, so at that edge and the next a slot's data can take the
+symbol that was due there without its ``sym_valid`` bit. After that
 ``rst_n`` leaves the data unchanged.
 
 Latency is counted with every cycle valid, from the cycle in which the earliest
@@ -240,7 +241,8 @@ IDLE and BUSY get a zero-wait OKAY.
 The registers are in the compute domain and are reached over a four-phase
 request and acknowledge handshake. A transfer is held with ``ahb_hreadyout`` low
 until the compute side has performed it. The number of wait states depends on
-the phase of the two clocks, and a transfer completes within 8 ``hclk`` cycles. Transfers take effect in the
+the phase of the two clocks, and a transfer's data phase lasts at most 8
+``hclk`` cycles (7 wait states) with both clocks at their periods. Transfers take effect in the
 order in which they were issued, and a write that completes with OKAY has
 reached its register or the input stage of the write bus, so a read that
 follows it returns the new value.
@@ -324,7 +326,7 @@ Registers
    * - 0x014
      - ``PHS_SCALE``
      - RW
-     - 0x0000_24CD
+     - ``PHASES`` x 1.15 x 512, rounded (0x0000_24CD at ``PHASES`` = 16)
      - phase index scale
    * - 0x018
      - ``COMMIT``
@@ -367,8 +369,9 @@ Registers
      - not reset
      - band-edge tap ``q``, ``q`` = 0 to 3
 
-Every other address is unmapped. The reset values of ``INFO`` and ``W_CUR``
-follow from ``PHASES`` = 16 and from the reset value of ``W_NOM``.
+Every other address is unmapped. The reset values of ``INFO`` and ``PHS_SCALE``
+follow from ``PHASES`` = 16, and that of ``W_CUR`` from the reset value of
+``W_NOM``.
 
 .. list-table:: Register fields
    :header-rows: 1
@@ -432,7 +435,7 @@ follow from ``PHASES`` = 16 and from the reset value of ``W_NOM``.
      - 15:0
      - ``PHS_SCALE``
      - RW
-     - 0x24CD
+     - ``PHASES`` x 1.15 x 512, rounded (0x24CD at ``PHASES`` = 16)
      - ``PHASES`` times ``1/W_NOM`` in U7.9, drives ``phs_scale`` of the tiles
    * - ``COMMIT``
      - 0
@@ -573,7 +576,8 @@ Requests that meet
    * - write to ``PHS_SCALE`` while blocks flow
      - ``phs_scale`` is a static tile input, so a block that is in the
        pipeline during the change can use either value
-   * - read of ``STATUS``, ``W_CUR`` or ``BLOCKS`` while the loop updates it
+   * - read of ``STATUS``, ``W_CUR``, ``BLOCKS`` or ``LOCK_LEVEL`` while the
+       loop updates it
      - returns the register as it stood in the one ``clk`` cycle in which the
        compute side performed the read. The hub update that it reflects is
        free within the transfer.
@@ -584,10 +588,12 @@ Requests that meet
 Resets
 ======
 
-``rst_n`` resets the compute domain. It asserts asynchronously and is released
-through a two-stage synchronizer to a synchronous reset, which the top
-registers once for its own logic and once more in the spines for the tiles.
-``hresetn`` resets the fabric side of the slave and is used directly as a
+``rst_n`` resets the compute domain. It asserts asynchronously at a two-stage
+synchronizer, which releases it synchronously, and a capture register behind
+the synchronizer takes both edges on one ``clk`` edge. Every register of the
+compute reset in the top, the input and output stages and beside each tile
+copies that capture register, so all of them assert and release in the same
+cycle. ``hresetn`` resets the fabric side of the slave and is used directly as a
 synchronous reset. In ``scan_mode`` the ``rst_n`` synchronizer is bypassed.
 
 .. list-table:: Reset lengths and release
@@ -598,14 +604,20 @@ synchronous reset. In ``scan_mode`` the ``rst_n`` synchronizer is bypassed.
      - Minimum low time
      - First accepted after release
    * - ``rst_n``
-     - 16 ``clk`` cycles with ``clk`` running
-     - the block on ``smp_*`` at the fourth rising ``clk`` edge after
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles, whichever is longer, with both
+       clocks running
+     - the block on ``smp_*`` at the fifth rising ``clk`` edge after
        ``rst_n`` rises. An AHB transfer whose address phase is sampled at the
        fifth or a later rising ``hclk`` edge is performed. One sampled at the
-       first or second edge gets ERROR, and one sampled at the third or fourth
-       can get either.
+       first, second or third edge gets ERROR, and one sampled at the fourth
+       can get either. These counts hold at the nominal periods. At other
+       periods a transfer sampled at the first or second rising ``hclk`` edge
+       after the rise, or within 3 ``clk`` cycles and 1 ``hclk`` cycle of it,
+       gets ERROR, and one sampled later than 4 ``clk`` cycles and 3 ``hclk``
+       cycles after it is performed.
    * - ``hresetn``
-     - 4 ``hclk`` cycles with both clocks running
+     - 4 ``hclk`` cycles and 4 ``clk`` cycles, whichever is longer, with both
+       clocks running
      - an AHB transfer in the first cycle after ``hresetn`` rises
 
 .. list-table:: State cleared by each reset
@@ -644,9 +656,10 @@ synchronous reset. In ``scan_mode`` the ``rst_n`` synchronizer is bypassed.
      - kept
      - kept
 
-During and after ``hresetn``, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY. The compute side sees ``rst_n`` within one ``clk`` cycle and the fabric
-side within three ``hclk`` cycles.
+From the first rising ``hclk`` edge that samples ``hresetn`` low,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The compute side sees
+``rst_n`` within two ``clk`` cycles and the fabric side within two ``clk``
+cycles and three ``hclk`` cycles.
 
 .. list-table:: Outcome of a reset during a transfer
    :header-rows: 1
@@ -664,7 +677,9 @@ side within three ``hclk`` cycles.
      - ERROR, nothing written
    * - access performed, acknowledge not yet seen by the fabric side
      - a write has taken effect and the fabric side never sees it complete
-     - ERROR. A row or tap write has taken effect, and a register write is
+     - ERROR. A row or tap write has reached its shadow bank in all tiles or
+       in none, the taps two cycles ahead of the rows (Maupin-TR
+       specification, section Configuration path), and a register write is
        undone by the reset.
    * - acknowledge seen
      - completed

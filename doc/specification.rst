@@ -489,18 +489,18 @@ again.
      - ``k+1``
    * - ``rst_n`` falls
      - ``r``
-     - ``r+2`` to ``s+3``
+     - ``r+3`` to ``s+4``
      -
-     - ``r+2``
+     - ``r+3``
    * - ``rst_n`` rises
      - ``s``
      -
-     - ``s+4``
+     - ``s+5``
      -
 
 ``rst_n`` falls or rises in cycle ``r`` or ``s`` when it changes between the
-rising edges that open and close that cycle, and a rise must come at least a
-setup time before the closing edge.
+rising edges that open and close that cycle, at least a setup time before the
+closing edge. A change closer to that edge can count in the next cycle.
 
 A block's window ends with the cycle whose closing edge clears its
 ``ted_valid``, so a tile whose clock stops has cleared ``sym_valid`` and
@@ -513,10 +513,10 @@ at the end of cycle ``k+4``, which for a commit is the switch of the active
 rows.
 
 The clocks run through every reset, so that each tile registers its own reset,
-which is asserted in the tile from cycle ``r+2`` to cycle ``s+3``. They stop in
-cycle ``s+4`` even when samples follow at once, because the first block that the
-input stage takes is on ``smp_*`` in cycle ``s+3`` and restarts them in cycle
-``s+5``.
+which is asserted in the tile from cycle ``r+3`` to cycle ``s+4``. They stop in
+cycle ``s+5`` even when samples follow at once, because the first block that the
+input stage takes is on ``smp_*`` in cycle ``s+4`` and restarts them in cycle
+``s+6``.
 
 Register block and AHB-Lite slave
 =================================
@@ -564,9 +564,8 @@ stage of the write bus or the register.
    * - 0x014
      - ``PHS_SCALE``
      - RW
-     - 0x0000_24CD
-     - 15:0 ``PHASES`` times ``1/W_NOM``, U7.9; the reset value is
-       ``PHASES`` times 1.15 times 512, rounded
+     - ``PHASES`` x 1.15 x 512, rounded (0x0000_24CD at ``PHASES`` = 16)
+     - 15:0 ``PHASES`` times ``1/W_NOM``, U7.9
    * - 0x018
      - ``COMMIT``
      - WO
@@ -576,8 +575,10 @@ stage of the write bus or the register.
      - ``LOCK_THRESH``
      - RW
      - 0x0002_0000
-     - 31:0 signed threshold on ``lock_level``, about half the locked level
-       at the working signal level
+     - 31:0 signed threshold on ``lock_level``, about half the locked
+       ``lock_level`` at a sample rms of 11 LSB per part with the band-edge
+       taps of the Maupin-TR integration notes, section Programming;
+       ``lock_level`` scales with the square of the sample amplitude
    * - 0x020
      - ``STATUS``
      - RO
@@ -619,19 +620,25 @@ gets ERROR. A NONSEQ or SEQ transfer while the compute domain is in reset gets
 ERROR. IDLE and BUSY transfers get a zero-wait OKAY in every state. ERROR is
 answered on the fabric side without a request to the compute side and takes the
 usual two cycles (``HREADYOUT`` low, then high, ``HRESP`` high in both). Every
-other transfer goes over the handshake and completes within 8 ``hclk`` cycles
-with both clocks at their periods. ``HRDATA`` changes only when a read
+other transfer goes over the handshake, and its data phase lasts at most 8
+``hclk`` cycles (7 wait states) with both clocks at their periods. ``HRDATA`` changes only when a read
 completes with OKAY and holds that data until the next one. A read of
-``STATUS``, ``W_CUR`` or ``BLOCKS`` returns the value in one ``clk`` cycle
+``STATUS``, ``W_CUR``, ``BLOCKS`` or ``LOCK_LEVEL`` returns the value in one ``clk`` cycle
 between the address phase and the completion. ``PHS_SCALE`` is written only
 while the stream is idle, because a block in flight may use either value.
 
 Resets
 ======
 
-``rst_n`` resets the compute domain. It asserts asynchronously and is released
-through a two-stage synchronizer to a synchronous reset, which the top
-registers once for its own logic and once more in the spines for the tiles.
+``rst_n`` resets the compute domain. It asserts asynchronously at a two-stage
+synchronizer, which releases it synchronously, and a capture register behind
+the synchronizer takes both edges on one ``clk`` edge. Every register of the
+compute reset copies that capture register: the top's own, the input stage's,
+the output stage's and one beside each tile, from which the tile's reset is
+registered once more. All copies therefore assert and release in the same
+cycle. The assertion reaches the copies at the second rising ``clk`` edge after
+``rst_n`` falls, and ``sym_valid`` is zero from the third. A fall within a
+setup time of the first edge can reach them one edge later.
 ``hresetn`` resets the fabric side. The fabric releases it on an ``hclk`` edge,
 as AHB requires, so it is used directly as a synchronous reset.
 
@@ -642,15 +649,22 @@ as AHB requires, so it is used directly as a synchronous reset.
      - Minimum low time
      - First accepted transfer after release
    * - ``rst_n``
-     - 16 ``clk`` cycles, with ``clk`` running
-     - the block on ``smp_*`` at the fourth rising ``clk`` edge after
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles, whichever is longer, with both
+       clocks running
+     - the block on ``smp_*`` at the fifth rising ``clk`` edge after
        ``rst_n`` rises (``rst_n`` rising at least a setup time before the
        first); an AHB transfer whose address phase is sampled at the
        fifth or a later rising ``hclk`` edge after ``rst_n`` rises (one sampled
-       at the first or second gets ERROR, at the third or fourth either)
+       at the first, second or third gets ERROR, at the fourth either)
    * - ``hresetn``
-     - 4 ``hclk`` cycles, with both clocks running
+     - 4 ``hclk`` cycles and 4 ``clk`` cycles, whichever is longer, with both
+       clocks running
      - an AHB transfer in the first cycle after ``hresetn`` rises
+
+The edge counts after ``rst_n`` rises hold at the nominal periods. At other
+periods a transfer sampled at the first or second rising ``hclk`` edge after the
+rise, or within 3 ``clk`` cycles and 1 ``hclk`` cycle of it, gets ERROR, and one
+sampled later than 4 ``clk`` cycles and 3 ``hclk`` cycles after it is performed.
 
 What ``rst_n`` clears: every valid, the write bus and commit tokens, the
 handshake's acknowledge and its compute-side request synchronizer (held at zero
@@ -661,8 +675,8 @@ Coefficient rows and band-edge taps, shadow and active, keep their contents.
 Samples presented while the compute domain is in reset are dropped.
 
 What ``hresetn`` clears: the slave's state, the request flop and the fabric-side
-acknowledge synchronizer (held at zero through its input). ``HREADYOUT`` is high and ``HRESP`` OKAY during and
-after it. The held address, write data and read data are never reset.
+acknowledge synchronizer (held at zero through its input). ``HREADYOUT`` is high and ``HRESP`` OKAY from the
+first rising ``hclk`` edge that samples ``hresetn`` low. The held address, write data and read data are never reset.
 
 .. list-table:: Outcome of a reset during a transfer
    :header-rows: 1
@@ -691,10 +705,12 @@ reset takes effect. The fabric sees it up to three ``hclk`` cycles later, so a
 transfer whose acknowledge the fabric sees in that time completes with OKAY.
 With both resets together the transfer is abandoned and every register of the
 map returns to its reset value. ``HRDATA`` keeps the last read data, and a row
-or tap write that the compute side had already performed has taken effect. An AHB transfer while the
+or tap write that the compute side had already performed has reached its shadow
+bank in all tiles or in none, the taps two cycles ahead of the rows (section
+Configuration path). An AHB transfer while the
 compute domain is in reset gets ERROR. The compute side sees ``rst_n`` within
-one ``clk`` cycle and the fabric within three ``hclk`` cycles, which the
-minimum lengths cover.
+two ``clk`` cycles and the fabric within two ``clk`` cycles and three ``hclk``
+cycles, which the minimum lengths cover.
 
 Scan and test
 =============
