@@ -24,6 +24,14 @@ same checkout. What the block misses is listed in section Open items. A
 figure in these notes is of the eleventh run's layouts unless it names
 another run.
 
+The RTL has changed since release 1.2: the compute reset's synchronizer ends
+in a capture register that every copy of the compute reset samples (``8ec0e3f``).
+The reset counts in section Resets and in the specification are those of the
+present RTL. Release 1.2's views are of the RTL before it, whose copies take
+the assertion one ``clk`` cycle earlier and can take it one cycle apart from
+each other, so a commit or row write in flight at a compute reset can reach
+some tiles and not others. No views of the present RTL have been written yet.
+
 Hand-off views
 ==============
 
@@ -606,10 +614,15 @@ each recorded in sign-off's pending list or in the project's own checks:
 * Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
   2.89% and 4.03% for both levels against 2%. Three grids were tried; what
   limits it is the M6 and M7 room over the tiles.
-* The top delivers the tile's broadcast inputs up to 257 ps after the tile's
-  input budget and takes up to 286 ps more than its output budget (Maupin-TR
+* The top delivers the tile's broadcast inputs up to 260 ps after the tile's
+  input budget and takes up to 279 ps more than its output budget (Maupin-TR
   specification, section Tile port budgets); flat timing of both levels
   meets every path across the boundary.
+* Release 1.2's RTL takes the compute reset's asynchronous assertion in
+  nineteen registers, which can assert one cycle apart, so a commit or row
+  write in flight at a compute reset can reach the banks of some tiles and
+  not others. The present RTL mends it; its layout and sign-off are not
+  finished.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).
