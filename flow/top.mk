@@ -179,7 +179,7 @@ TOP_COMMON = flow/open.tcl flow/clock_tree.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.
 top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place \
-  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-final top-gds top-port-arrivals
+  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-shift-hold top-final top-gds top-port-arrivals
 
 top: top-gds
 
@@ -282,10 +282,25 @@ top-eco-3: top-eco
 	  $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
 	  FLOW_ECO_PASSES=$(TOP_ECO_PASSES) FLOW_ECO_ROUTE_SESSIONS=$(TOP_ECO_ROUTE_SESSIONS) flow/top/eco_last.sh
 
+# hold repair in the shift mode, whose paths from rst_n through the synchronizer's bypass the functional constraints
+# leave without a hold check (flow/top/eco_shift.tcl), on the wires of the last round, with its own summary in both
+# modes
+TOP_SHIFT_HOLD_INPUTS = flow/top/eco_shift.tcl flow/top/eco_shift_read.tcl flow/top/eco_shift_summary.tcl \
+  flow/top/extract.tcl flow/top/eco_steps.tcl flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh \
+  flow/top/clock.tcl flow/top/long_nets.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_RCX_RULES)
+top-shift-hold: top-eco-3
+	$(STAGE) $(TOP) 5_4_shift_hold "$(TOP_BUILD)/5_4_shift_hold.odb $(TOP_BUILD)/5_4_shift_hold.spef $(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt" \
+	  "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt $(TOP_SHIFT_HOLD_INPUTS)" \
+	  bash -c "$(call top_eco_openroad,flow/top/eco_shift.tcl,FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CORNERS='SS TT FF' FLOW_ECO_FROM=5_3_eco_3 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_3.spef FLOW_ECO_TO=5_4_shift_hold) \
+	  && $(call top_eco_route,5_4_shift_hold) \
+	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_4_shift_hold FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_4_shift_hold.spef) \
+	  && $(call top_eco_openroad,flow/top/eco_summary.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_4_shift_hold FLOW_ECO_EARLIER=$(TOP_BUILD)/reports/5_3_eco_3_summary.rpt) \
+	  && $(call top_eco_openroad,flow/top/eco_shift_summary.tcl,FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_4_shift_hold)"
+
 top-final: private FLOW_TILE_CLOCK_SLEW_PS = $(TILE_CLOCK_PIN_SLEW_PS_SS)
-top-final: top-eco-3
+top-final: top-shift-hold
 	$(STAGE) $(TOP) 6_final "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef" \
-	  "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt \
+	  "$(TOP_BUILD)/5_4_shift_hold.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt \
 	  flow/top/final.tcl flow/top/net_classes.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
 	  $(call top_stage_openroad,$(TOP_FINAL_ENV),flow/top/final.tcl)
 
