@@ -78,8 +78,9 @@ specification now contains, and the test or run that covers it.
        run's (flow of ``7a594f5``) read the same 2.63% and 3.74%; the eighth
        closure run's, with the tile's current at its new 29.86 mW, 2.65% and
        3.77% (sign-off at ``4baeb11``), and the ninth's, release 1.1, the same
-       (sign-off at ``afecfa8``), as does the eleventh's, release 1.2
-       (``make signoff`` in a clean checkout of ``d741e68``).
+       (sign-off at ``afecfa8``), as do the eleventh's, release 1.2
+       (``make signoff`` in a clean checkout of ``d741e68``), and the
+       twelfth's, release 1.3 (``make signoff`` at ``7c02aa3``).
    * - 6
      - A clock trunk from the south edge put 86 to 106 ps between the spine A
        and spine B tile roots.
@@ -130,7 +131,9 @@ specification now contains, and the test or run that covers it.
        the eleventh closure run (release 1.2, ``make signoff`` in a clean
        checkout of ``d741e68``) 88.6 ps at SS (tile 0's interpolator register
        at 785.8 ps, a loop hub register at 874.4 ps), 55.2 ps at TT and
-       50.2 ps at FF, all within 100 ps.
+       50.2 ps at FF, all within 100 ps; the twelfth (release 1.3, ``make
+       signoff`` at ``7c02aa3``) 95.6 ps at SS, 63.8 ps at TT and 52.7 ps at
+       FF.
    * - 7
      - The window was overwritten one cycle after it loaded, three cycles before
        the coefficients were ready.

@@ -11,26 +11,18 @@ a west strip, the output stage in an east strip, and the register block, the
 AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. Release 1.2 is the eleventh closure run, which
-``make signoff`` built from RTL in a clean checkout of ``d741e68`` (RTL of
-``b3d999a``) and signed off there. The tile passes sign-off. The top is
-routed to GDS with no overflow and no router DRC, and passes every check of
+The block is not signed off. Release 1.3 is the twelfth closure run, which
+``make signoff`` built from RTL in a clean checkout (RTL of ``8ec0e3f``, the
+flow of ``7c02aa3``) and signed off there. The tile passes sign-off. The top
+is routed to GDS with no overflow and no router DRC, and passes every check of
 sign-off but the static drop: setup and hold in both modes at every corner,
 slew, clock-pin slew and port skew, the comparison with the RTL, the
-crossing check, DRC, routing and LVS. Flat timing of both levels, the clock
-skew across both levels and the clock tree slew pass too; the static drop
-misses. The views of ``make handoff`` were written from these layouts in the
-same checkout. What the block misses is listed in section Open items. A
-figure in these notes is of the eleventh run's layouts unless it names
-another run.
-
-The RTL has changed since release 1.2: the compute reset's synchronizer ends
-in a capture register that every copy of the compute reset samples (``8ec0e3f``).
-The reset counts in section Resets and in the specification are those of the
-present RTL. Release 1.2's views are of the RTL before it, whose copies take
-the assertion one ``clk`` cycle earlier and can take it one cycle apart from
-each other, so a commit or row write in flight at a compute reset can reach
-some tiles and not others. No views of the present RTL have been written yet.
+crossing check, DRC, routing and LVS. Flat timing of both levels and the clock
+skew across both levels pass; the clock tree slew of the top misses by 1.2 ps
+at SS and the static drop misses. The views of ``make handoff`` were written
+from these layouts in the same checkout. What the block misses is listed in
+section Open items. A figure in these notes is of the twelfth run's layouts
+unless it names another run.
 
 Hand-off views
 ==============
@@ -76,10 +68,11 @@ level's routed database.
      - none
 
 The physical-only cells are the masters that have supply pins alone: the fill,
-decap and tap cells. ``make handoff`` at commit ``d741e68`` on the eleventh
-run's layouts wrote all 22 views in 6 minutes. Its ``maupin_tr.v`` keeps
-46,393 standard cells and the 16 tiles and leaves out 199,904 physical-only
-cells, and its ``tr_tile.v`` keeps 61,404 cells and leaves out 62,363.
+decap and tap cells. ``make handoff`` at commit ``7c02aa3`` on the twelfth
+run's layouts wrote all 22 views (the tile's from the same tile layout in an
+earlier session of that checkout). Its ``maupin_tr.v`` keeps
+47,048 standard cells and the 16 tiles and leaves out 200,003 physical-only
+cells, and its ``tr_tile.v`` keeps 61,402 cells and leaves out 62,370.
 
 A few of the views differ from what the usual flow writes:
 
@@ -211,33 +204,33 @@ registers' clock arrivals, midway between early and late, as follows:
      - Registers
    * - ``clk``
      - SS
-     - 785.8
-     - 874.4
-     - 66,541; earliest in tile 0, latest ``u_loop_hub.imag_cosine[11]_reg``
+     - 791.3
+     - 886.9
+     - 66,542; earliest in tile 12, latest ``u_loop_hub.octant_compare[2]_reg``
    * - ``clk``
      - TT
-     - 591.6
-     - 646.8
-     - earliest in tile 11, latest the same
+     - 595.7
+     - 659.5
+     - the same registers
    * - ``clk``
      - FF
-     - 478.1
-     - 528.3
-     - earliest in spine B, latest in tile 7
+     - 480.0
+     - 532.7
+     - earliest in the clock enables, latest in tile 5
    * - ``hclk``
      - SS
-     - 127.4
-     - 186.5
+     - 132.6
+     - 193.4
      - 85, in the south strip
    * - ``hclk``
      - TT
-     - 92.4
-     - 136.3
+     - 97.2
+     - 141.6
      - the same registers
    * - ``hclk``
      - FF
-     - 73.2
-     - 108.6
+     - 77.6
+     - 112.9
      - the same registers
 
 The timing models give the clock insertion from each clock port to the
@@ -248,7 +241,7 @@ earliest, 444.1 ps), for a reason not found, so from commit ``7882097`` the
 hand-off writes those arcs from the arrivals: the earliest and latest arrival
 over the top's register clock pins and over each tile's clock pin plus the
 tile view's own clock tree path, counted from the clock's edge. In the
-eleventh run's views they read, rising:
+twelfth run's views they read, rising:
 
 .. list-table:: Clock tree path arcs of the ``maupin_tr`` timing models (ps)
    :header-rows: 1
@@ -259,38 +252,34 @@ eleventh run's views they read, rising:
      - TT
      - FF
    * - ``clk``
-     - 714.3 to 899.5
-     - 541.1 to 668.4
-     - 433.2 to 538.6
+     - 719.1 to 909.6
+     - 545.1 to 679.8
+     - 435.6 to 548.0
    * - ``hclk``
-     - 85.2 to 162.7
-     - 65.5 to 122.9
-     - 54.6 to 100.9
+     - 90.0 to 169.6
+     - 70.0 to 128.3
+     - 58.7 to 105.1
 
 They are not flat timing's figures: the models leave out the port driver
 and take each tile's insertion from the tile view's own arcs. At SS the
-earliest ``clk`` arc lies 71.5 ps below flat timing's earliest register and
-the latest 25.1 ps above its latest (71.9 and 22.7 ps in the ninth run).
-Flat timing's figure is the mean of the
+earliest ``clk`` arc lies 72.2 ps below flat timing's earliest register and
+the latest 22.7 ps above its latest. Flat timing's figure is the mean of the
 early and late arrivals, with the port's ``BUFx2`` driver; the arc is the
-early arrival alone, without the driver. The flow's own timing of the tenth
-closure run's final database at SS (a probe script, not part of the flow)
-splits the gap into the driver (22.7 ps to the clock entry buffer's input),
-the early derate of the top's tree (31.6 ps between the mean and the early
-arrival at tile 0's clock pin, 483.7 against 452.1 ps with the driver) and
-that of the tile's tree (the tile view's ``min_clock_tree_path`` of 285.0 ps
-against its registers' least mean arrival of 301.4 ps): 70.7 ps in all. For
-the clock's latency at the registers, use the flat figures above. The port
-capacitance of ``clk`` is 1.29, 1.38 and 1.52 fF at SS, TT and FF, and that
-of ``hclk`` 1.36, 1.46 and 1.59 fF: from ``d741e68`` each clock pin drives a
-``BUFx12`` entry buffer beside it (2.38, 2.56 and 2.84 fF with the
-``BUFx12f`` of release 1.1).
+early arrival alone, without the driver. A probe of an earlier layout (the
+tenth closure run's, with the same tree) split the gap at SS into the driver
+(22.7 ps to the clock entry buffer's input), the early derate of the top's
+tree (31.6 ps) and that of the tile's tree (16.4 ps between the tile view's
+``min_clock_tree_path`` and its registers' least mean arrival): 70.7 ps in
+all. For the clock's latency at the registers, use the flat figures above.
+The port capacitance of ``clk`` is 1.30, 1.39 and 1.53 fF at SS, TT and FF,
+and that of ``hclk`` 1.39, 1.48 and 1.62 fF; each clock pin drives a
+``BUFx12`` entry buffer beside it.
 
-Inside a tile, the registers are clocked 301.4 to 345.2 ps after the edge at
-its clock pin at SS (mean 323.7 ps; 197.9 ps at FF) with 46 ps of transition
+Inside a tile, the registers are clocked 301.1 to 344.7 ps after the edge at
+its clock pin at SS (mean 321.8 ps; 196.0 ps at FF) with 46 ps of transition
 at the pin, as the tile's abstract stage records beside its views. The pin
 drives only the tile's ``BUFx12`` clock entry buffer beside it; the top's
-``ICGx4`` tile clock gate drives it at 11.6 ps at SS.
+``ICGx4`` tile clock gate drives it at 11.9 ps at SS.
 
 Port timing
 ===========
@@ -497,12 +486,12 @@ the sum to 2%.
      - 1.5%
      - 2.65% (18.6 mV, tile 9)
      - 3.77% (26.4 mV, tile 12)
-     - top sign-off of the eleventh run's layout (release 1.2)
+     - top sign-off of the twelfth run's layout (release 1.3)
    * - tile, pins to cells
      - 0.5%
-     - 0.24% (1.70 mV)
-     - 0.26% (1.82 mV)
-     - tile sign-off, eleventh run's layout
+     - 0.24% (1.69 mV)
+     - 0.26% (1.81 mV)
+     - tile sign-off, twelfth run's layout
    * - both levels
      - 2%
      - 2.89%
@@ -549,17 +538,17 @@ Power
      - Power
      - Source
    * - full load
-     - 516.9 mW, sixteen tiles at 29.86 mW each (477.7 mW) and 39.2 mW in
+     - 516.9 mW, sixteen tiles at 29.85 mW each (477.6 mW) and 39.2 mW in
        the top's own cells
-     - sign-off's power check of the eleventh run's layout on the top
-       testbench's workload run (release 1.2), each tile at its own
+     - sign-off's power check of the twelfth run's layout on the top
+       testbench's workload run (release 1.3), each tile at its own
        sign-off figure
    * - idle
-     - 10.88 mW, 2.11% of full load against a limit of 15%: 9.07 mW in the
-       top's own cells, 1.82 mW in the sixteen tiles, and 8.21 mW of the
+     - 10.57 mW, 2.05% of full load against a limit of 15%: 8.77 mW in the
+       top's own cells, 1.80 mW in the sixteen tiles, and 7.90 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the eleventh run's layout
+       idle power check on the twelfth run's layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -585,7 +574,7 @@ The block has 18 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``.
    * - 16
      - registers of the top on ``clk``
      - ``clk``
-     - 4,617
+     - 4,618
    * - 17
      - registers of the top on ``hclk``
      - ``hclk``
@@ -595,7 +584,7 @@ The tile chain's length is that of the tile's scan shift check, and those of
 chains 16 and 17 come from the top's stitching report. In ``shift`` mode both
 clocks run at 10 ns, ``scan_en`` holds every clock gate open and selects the
 scan input of every flop, and ``scan_mode`` lets ``rst_n`` drive the compute
-reset directly. A full load of the chains takes 4,617 shift
+reset directly. A full load of the chains takes 4,618 shift
 cycles, set by chain 16.
 
 The two flip-flops of the ``rst_n`` synchronizer are not scan flops, because
@@ -608,21 +597,22 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The layouts of the eleventh closure run (release 1.2) miss the following,
+The layouts of the twelfth closure run (release 1.3) miss the following,
 each recorded in sign-off's pending list or in the project's own checks:
 
 * Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
   2.89% and 4.03% for both levels against 2%. Three grids were tried; what
   limits it is the M6 and M7 room over the tiles.
-* The top delivers the tile's broadcast inputs up to 260 ps after the tile's
-  input budget and takes up to 279 ps more than its output budget (Maupin-TR
+* Clock tree slew: one pin of the top's tree reads 61.2 ps at SS against the
+  specification's 60 ps (``clkbuf_4_12__f_htree_tap_37_net/A``, 56.6 ps at TT
+  and 56.2 ps at FF). The layout's second ECO round hung a split's new
+  buffer on that net, and the last ECO stage sized its driver up to a
+  ``BUFx24``, the largest clock buffer, and moved it to the centre of its
+  loads, 102 um apart; no step after the split splits a clock net again.
+* The top delivers the tile's broadcast inputs up to 256 ps after the tile's
+  input budget and takes up to 285 ps more than its output budget (Maupin-TR
   specification, section Tile port budgets); flat timing of both levels
   meets every path across the boundary.
-* Release 1.2's RTL takes the compute reset's asynchronous assertion in
-  nineteen registers, which can assert one cycle apart, so a commit or row
-  write in flight at a compute reset can reach the banks of some tiles and
-  not others. The present RTL mends it; its layout and sign-off are not
-  finished.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).

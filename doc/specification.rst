@@ -764,8 +764,8 @@ Size
 The requirements estimate about 25,000 cells a tile and about 412,000 placed
 cells for the block. The block as built is about 2.5 times as large. The
 tables give the cells and flops of each unit at ``PHASES`` = 16, from the
-synthesis that the signed-off tile (layout of ``4319473``) and the top of
-``1f1ffab`` were built from, counted before the netlist is flattened.
+synthesis of the twelfth closure run (RTL of ``8ec0e3f``), counted before the
+netlist is flattened.
 
 .. list-table:: ``tr_tile`` per unit, synthesized
    :header-rows: 1
@@ -802,8 +802,8 @@ synthesis that the signed-off tile (layout of ``4319473``) and the top of
      - Cells
      - Flops
    * - loop hub (``u_loop_hub``)
-     - 12,468
-     - 780
+     - 11,106
+     - 769
    * - input stage with its sixteen transport units
      - 4,725
      - 2,234
@@ -816,9 +816,9 @@ synthesis that the signed-off tile (layout of ``4319473``) and the top of
    * - register block and AHB-Lite slave with their synchronizers
      - 1,290
      - 287
-   * - clock enables and ``rst_n`` synchronizer
-     - 60
-     - 22
+   * - clock enables and ``rst_n`` synchronizer with its capture register
+     - 62
+     - 23
    * - top logic outside the units
      - 26
      - 1
@@ -831,12 +831,12 @@ of 12 by 8) cost about 330 cells each on ASAP7 with their adder trees, about
 allowed.
 
 The flat netlists, with their tie cells and buffers, have 55,478 cells in the
-tile and 23,693 in the top's own logic. The final netlists have 5,587 cells
-more in the tile and 25,185 more in the top. Counted by instance name, the
-top's final netlist holds 9,866 hold buffers, 14,329 repeaters and repair
-buffers and 1,796 clock buffers that the layout added. The measured figures
-below, from the sign-off runs of the tile at ``4319473`` and of the top at
-``1f1ffab``, replace the estimate.
+tile and 22,333 in the top's own logic. The final netlists have 61,402 cells
+in the tile and 47,048 standard cells in the top; counted by instance name,
+the top's final netlist holds 8,692 hold buffers, 14,720 repeaters and repair
+buffers and 2,021 clock buffers that the layout added
+(``scripts/added_cells.py``). The measured figures below, from the twelfth
+closure run's sign-off (release 1.3), replace the estimate.
 
 .. list-table:: Size in cells
    :header-rows: 1
@@ -848,15 +848,15 @@ below, from the sign-off runs of the tile at ``4319473`` and of the top at
    * - ``tr_tile``
      - about 25,000
      - 55,478
-     - 61,065
+     - 61,402
    * - ``maupin_tr`` own logic
      -
-     - 23,693
-     - 48,878
+     - 22,333
+     - 47,048
    * - block, 16 tiles and the top's own logic
      - about 412,000 placed
-     - 911,341
-     - 1,025,918
+     - 909,981
+     - 1,029,480
 
 Both levels are within the specification's cell limits, which allow 1.5 times
 the planned 50,000 cells of the tile and 24,000 of the top's own logic in
@@ -981,15 +981,15 @@ tile's registers.
 Every minimum delay is 0 ps: a tile input may change at the tile's mean clock
 arrival, and a tile output is taken no earlier.
 
-The budgets were measured against the eleventh closure run's (release 1.2)
-routed and extracted top with ``make top-port-arrivals``
+The budgets were measured against the twelfth closure run's routed and
+extracted top (RTL of ``8ec0e3f``) with ``make top-port-arrivals``
 (``flow/top/port_arrivals.tcl``, one corner a session): the reference of each
 tile is its clock pin's arrival, midway between early and late, plus the
 tile's mean register arrival from its abstract; inputs give the latest
 arrival at SS and the earliest at FF, outputs the part of the cycle that the
 top takes after the pin at SS, each the worst over the sixteen tiles:
 
-.. list-table:: Tile ports against the top, eleventh closure run (ps)
+.. list-table:: Tile ports against the top, twelfth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -999,36 +999,36 @@ top takes after the pin at SS, each the worst over the sixteen tiles:
      - Budget (max)
    * - ``cfg_wr_data``
      - 512
-     - 710
-     - 2
+     - 706
+     - -4
      - 450
    * - ``cfg_wr_addr``, ``cfg_wr_en``, ``cfg_commit``
      - 144
-     - 703
-     - 17
+     - 669
+     - 3
      - 450
    * - ``phs_base``, ``phs_step``, ``phs_scale``
      - 1,024
-     - 647
-     - -2
+     - 671
+     - 2
      - 450
    * - ``win_data``, ``win_valid``
      - 1,360
-     - 646
-     - -15
+     - 693
+     - -19
      - 450
    * - ``scan_in``
      - 16
-     - 610
-     - 11
+     - 561
+     - 10
      - 450
    * - ``rst_n``
      - 16
-     - 296
-     - -5
+     - 298
+     - -7
      - 300
 
-.. list-table:: Tile outputs against the top, eleventh closure run (ps)
+.. list-table:: Tile outputs against the top, twelfth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -1037,45 +1037,38 @@ top takes after the pin at SS, each the worst over the sixteen tiles:
      - Budget (max)
    * - ``sym_data``
      - 1,024
-     - 511
+     - 556
      - 500
    * - ``sym_valid``
      - 64
-     - 636
+     - 657
      - 500
    * - ``ted_sum``
      - 640
-     - 779
+     - 785
      - 500
    * - ``ted_valid``
      - 16
-     - 579
+     - 593
      - 500
    * - ``scan_out``
      - 16
-     - 639
+     - 594
      - 500
 
 ``tile_index`` is tied per tile and ``scan_en`` held by the constraints, so
-neither is timed. The ninth run's figures were 699 ps for ``cfg_wr_data``,
-707 ps for ``cfg_wr_addr``, ``cfg_wr_en`` and ``cfg_commit``, 650 ps for
-``win_data``, 302 ps for ``rst_n`` and 786 ps for ``ted_sum`` at SS, the
-earliest input -14 ps at FF; the eighth run's, on the tile without its clock
-entry buffer, were 695 ps for ``cfg_wr_data``, 713 ps for ``win_data`` and
-750 ps for ``ted_sum`` at SS, the earliest input -20 ps at FF (``rst_n``);
-the seventh run's (``cfg_wr_data`` 707 ps, ``win_data`` 606 ps, ``ted_sum``
-730 ps at SS) came from a script that was not kept in the repository.
+neither is timed.
 
-The top delivers the broadcast inputs 125 to 260 ps after their budget,
-``rst_n`` within its own (296 ps against 300), and takes up to 279 ps more
+The top delivers the broadcast inputs 111 to 256 ps after their budget,
+``rst_n`` within its own (298 ps against 300), and takes up to 285 ps more
 than the budget after the detector sums, while the
 tile's own paths from and to those pins are short: the tile's registers take
 every input in the first stage and drive every output from a register.
-The earliest inputs arrive up to 15 ps before the 0 ps minimum at FF
+The earliest inputs arrive up to 19 ps before the 0 ps minimum at FF
 (``win_data``). Flat timing of both levels in that run, on the
 final netlists and extracted parasitics in both modes at SS, TT and FF,
-meets every path across the tile boundary (worst setup +9.5 ps at SS, worst
-hold +4.1 ps at FF), so the budgets were not derived again: they are the
+meets every path across the tile boundary (worst setup +7.4 ps at SS, worst
+hold +0.7 ps at FF), so the budgets were not derived again: they are the
 tile's own constraints, which the top does not hold, and the flat run is the
 check of the combined paths.
 

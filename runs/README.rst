@@ -468,29 +468,30 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,726
      - d741e68
      - ``top_closure.rst``, ``release.rst``
-   * - twelfth run, tile from RTL in a clean checkout (``make signoff``
-       started), RTL with the compute reset's capture register
+   * - twelfth run, tile from RTL in a clean checkout (``make signoff``),
+       RTL with the compute reset's capture register
      - ``tr_tile``
-     - sign-off (PASS, ``--record`` in that checkout only)
+     - sign-off (PASS, recorded)
      - +12.1
      - 0.00
      - +5.9
      - 0
      - 0
      - 8,214
-     - 8ec0e3f
-     - ``top_closure.rst``
-   * - top from synthesis on that tile, same checkout
+     - 8ec0e3f (signed off at 7c02aa3)
+     - ``top_closure.rst``, ``release.rst``
+   * - top from synthesis on that tile, same checkout; the last ECO stage
+       closed in three passes, then the shift-mode hold stage of 7c02aa3
      - ``maupin_tr``
-     - last ECO stage, pass 2 of the last stage (extracted); not finished
-     - +1.1
+     - sign-off (OPEN on the drop only, recorded)
+     - +10.6
      - 0.00
      - +10.0
      - 0
      - 0
-     - not reported
-     - 8ec0e3f
-     - ``top_closure.rst``
+     - 6,794
+     - 7c02aa3
+     - ``top_closure.rst``, ``release.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

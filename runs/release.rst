@@ -2,6 +2,102 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 is the commit that brought this section, tagged ``v1.3``. Its
+build and sign-off inputs are those of ``7c02aa3``: the RTL of ``8ec0e3f``,
+whose compute reset synchronizer ends in a capture register that all
+nineteen copies of the compute reset sample, and the top's flow with the
+shift-mode hold stage of ``7c02aa3``. The commits after ``7c02aa3`` change
+the README, the documents, the reasons in ``signoff/pending`` and the records
+in ``runs/``, among them ``runs/signoff.csv``, which takes this layout's
+figures. The block is not signed off: the tile passes, the top is open on
+the static drop alone, and among the project's own checks the clock tree
+slew and the IR sum miss.
+
+The run of release 1.3
+----------------------
+
+A clean checkout of ``8ec0e3f`` in a folder of its own, with an empty build
+folder and an empty ``HOME``, built the tile (``make tile``, 53 minutes
+beside other runs) and the top's synthesis from 05:52 UTC, then ran ``make
+top`` and ``make signoff`` with the makefile's thread counts (8 for the
+tile's stages, 12 for the top's). The top's stages took 10 minutes for the
+clock tree, 58 for global route, 35 for detailed route and 29 and 31 for the
+two ECO rounds. The working session ended in the last ECO stage's third pass.
+In the next session the same checkout ran that stage again from its start
+(80 minutes for three passes; its first pass repeated the earlier session's
+figures), then the final stage and the GDS, and ``make signoff``: the tile's
+sign-off passed, and the top's failed on one hold path in the shift mode
+(``runs/top_closure.rst``, section Twelfth closure run). That run was stopped
+in its own checks. The shift-mode hold stage was written and run in the
+checkout (40 minutes), committed as ``7c02aa3``, the checkout moved to it,
+and ``make top`` and ``make signoff`` run again from 16:59 UTC: every stage up
+to the new one was up to date, the final stage and the GDS took 7 minutes,
+the tile's sign-off 6 minutes, the top's 36 and the own checks
+55, beside ``make handoff``, ``make top-port-arrivals`` and a sign-off of
+the top with ``--record``. It ended at 18:44 UTC with exit status 2 from the
+failed own checks: ``signoff: 14 passed, 2 failed``. An uninterrupted
+``make signoff`` from an empty folder is estimated at about 7 hours on this
+machine.
+
+Results of release 1.3
+----------------------
+
+.. list-table:: ``make signoff`` of release 1.3
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_tr_tile``, ``build_maupin_tr``
+     - pass: both levels built; the last ECO stage closed in three passes
+       (+10.6 ps of setup at SS, +10.0 ps of hold at FF, extracted) and the
+       shift-mode stage added two hold buffers
+   * - ``signoff run signoff/tr_tile.toml``
+     - SIGNOFF PASS, 27 checks passed: setup +12.1 ps at SS, hold +5.9 ps at
+       FF, 29.85 mW, drop 0.24% and 0.26%
+   * - ``signoff run signoff/maupin_tr.toml``
+     - SIGNOFF OPEN, 28 checks passed, open: ir (2.65% and 3.77%); setup
+       +10.6 ps at SS, hold +10.0 ps at FF, clock-pin slew 48.8 ps at TT, port
+       skew 16.5 ps at SS on ``clk``, 516.9 mW, 47,048 placed cells; levels,
+       power and record pass
+   * - ``scan_shift`` of each level
+     - pass: one chain of 3,870 in the tile, 18 chains at the top, longest
+       4,618
+   * - ``slvt_share`` of each level
+     - pass: tile 5.37%, top 3.19%
+   * - ``utilization`` of each level
+     - pass: tile 62.38%, top 14.16%
+   * - ``flat_timing``
+     - pass: setup +7.4 ps at SS in ``func``, hold +0.7 ps at FF in both
+       modes
+   * - ``clock_skew``
+     - pass: 95.6 ps at SS (tile 12 at 791.3 ps to
+       ``u_loop_hub.octant_compare[2]_reg`` at 886.9 ps); 63.8 ps at TT, 52.7
+       ps at FF
+   * - ``clock_slew``
+     - fail: 61.2 ps at SS at ``clkbuf_4_12__f_htree_tap_37_net/A``; 56.6 ps
+       at TT, 56.2 ps at FF
+   * - ``idle_power_ratio``
+     - pass: 10.57 mW against 516.9 mW at TT, 2.05% (the top's own cells 8.77
+       mW, the tiles 16 x 0.11 mW, the clock trees of both levels 7.90 mW)
+   * - ``ir_drop``
+     - fail: 2.89% on VDD and 4.03% on VSS, both levels summed
+   * - ``xprop_reset``
+     - pass
+
+The record check of the top passed against release 1.2's figures in
+``runs/signoff.csv``, that of the tile against the figures that the tile's
+record sign-off of this checkout had written over them. A sign-off of both
+levels with ``--record`` in the same checkout wrote this layout's figures
+(the tile SIGNOFF PASS, the top SIGNOFF OPEN on ir alone, with the same
+figures as above), which the release commit holds. The hand-off views of the top
+were written by ``make handoff`` in the same checkout. Neither ``make
+signoff`` nor sign-off was run again at the release commit itself: its
+inputs to both differ from ``7c02aa3`` in ``runs/signoff.csv``, now this run's
+own figures, and in the reasons of ``signoff/pending``.
+
 Release 1.2
 ===========
 
