@@ -98,6 +98,14 @@ signoff`` nor sign-off was run again at the release commit itself: its
 inputs to both differ from ``7c02aa3`` in ``runs/signoff.csv``, now this run's
 own figures, and in the reasons of ``signoff/pending``.
 
+After the release commit, ``make signoff-faults`` ran in the same checkout on
+this run's data (19:26 to 19:50 UTC, beside a CI run): every one of its 11
+steps failed on its bad input as it must (``signoff-faults: 11 failed as they
+must, 0 did not``), among them the compute reset capture test on RTL whose
+copies sample the synchronizer's asynchronously cleared stage (793 of 864
+events apart). ``bash .ci/run`` in a clean clone of the release commit with an
+empty ``HOME``: ``ci: 8 passed, 0 failed`` in 19 minutes.
+
 Release 1.2
 ===========
 
