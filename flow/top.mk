@@ -89,6 +89,11 @@ TOP_CLOCK_GATE_FANOUT := 32
 TOP_HOLD_MARGIN_PS ?= 10
 # clock drivers resized in the ECO above this slew at SS, 5 ps inside the constraints' limit for the rerouted wires
 TOP_CLOCK_SLEW_PS := 55
+# the constraints' limit on every pin of the clock tree (set_max_transition -clock_path 60 on each clock, in both
+# modes), which each ECO stage reads on its extracted wires before it ends (flow/top/eco_tree.sh), with at most
+# TOP_TREE_PASSES repair passes, and the constraints with which the tree is read
+TOP_TREE_SLEW_LIMIT_PS := 60
+TOP_TREE_PASSES := 2
 # the specification's limit on the spread of clock arrivals over the registers of both levels, and the margin that
 # the ECO's useful skew keeps from it. The flow takes the earliest tile register from the tile's view, which put it
 # 10.5 ps later than flat timing of both levels found it in the ninth closure run (784.8 against 774.3 ps at SS), so
@@ -163,6 +168,9 @@ top-%: private FLOW_CTS_BUFFERS = $(TOP_CTS_BUFFERS)
 top-%: private FLOW_CLOCK_GATE_FANOUT = $(TOP_CLOCK_GATE_FANOUT)
 top-%: private FLOW_HOLD_MARGIN_PS = $(TOP_HOLD_MARGIN_PS)
 top-%: private FLOW_CLOCK_SLEW_PS = $(TOP_CLOCK_SLEW_PS)
+top-%: private FLOW_TREE_SLEW_LIMIT_PS = $(TOP_TREE_SLEW_LIMIT_PS)
+top-%: private FLOW_TREE_PASSES = $(TOP_TREE_PASSES)
+top-%: private FLOW_TREE_SDC = $(TOP_FUNC_SDC)
 top-%: private FLOW_SKEW_LIMIT_PS = $(TOP_SKEW_LIMIT_PS)
 top-%: private FLOW_SKEW_MARGIN_PS = $(TOP_SKEW_MARGIN_PS)
 top-%: private FLOW_CLOCK_MIN_ROUTING_LAYER = $(TOP_CLOCK_MIN_ROUTING_LAYER)
@@ -221,7 +229,7 @@ TOP_ROUTE_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_MIN_ROUTING_LAYER FLOW_LAYER_ADJUST
 TOP_DETAIL_ROUTE_ENV := $(TOP_ROUTE_ENV) FLOW_ROUTE_ITERATIONS
 TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_TILE_CLOCK_SLEW_PS
 TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_CLOCK_SLEW_PS FLOW_SKEW_LIMIT_PS \
-  FLOW_SKEW_MARGIN_PS
+  FLOW_SKEW_MARGIN_PS FLOW_TREE_SLEW_LIMIT_PS FLOW_TREE_PASSES FLOW_TREE_SDC
 top_stage_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(1)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(2)
 
 top-cts: top-place
@@ -246,38 +254,47 @@ top_eco_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) $(2) $(OPENR
 TOP_ECO_ROUTE_SESSIONS ?= 4
 top_eco_route = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_ECO_TO=$(1) flow/retry.sh $(TOP_ECO_ROUTE_SESSIONS) \
   $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) flow/top/eco_route.tcl
+# the clock tree's check at the end of each ECO stage, and its repair passes
+TOP_TREE_INPUTS = flow/top/eco_tree.tcl flow/top/eco_tree_repair.tcl flow/top/eco_tree_check.tcl flow/top/eco_tree.sh \
+  flow/top/eco_last.tcl flow/top/eco_summary.tcl
+top_eco_tree = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
+  FLOW_ECO_ROUTE_SESSIONS=$(TOP_ECO_ROUTE_SESSIONS) flow/top/eco_tree.sh $(1) $(2)
+# an ECO stage with its tree repair passes may outlast the 90 minutes that flow/stage.sh allows a stage by default
+TOP_ECO_TIMEOUT := 10800
 TOP_ECO_INPUTS = flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/eco_route.tcl flow/retry.sh \
-  flow/top/clock.tcl flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_COMMON) $(TOP_RCX_RULES)
+  flow/top/clock.tcl flow/top/eco_clock.tcl flow/top/long_nets.tcl $(TOP_TREE_INPUTS) $(TOP_COMMON) $(TOP_RCX_RULES)
 # two rounds, each a stage, the second on the wires that the first routed, since the first repairs its own new nets
 # on estimates
 top-eco-1: top-route
-	$(STAGE) $(TOP) 5_3_eco_1 "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef" \
+	STAGE_TIMEOUT=$(TOP_ECO_TIMEOUT) $(STAGE) $(TOP) 5_3_eco_1 "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef $(TOP_BUILD)/reports/5_3_eco_1_clock_tree.rpt" \
 	  "$(TOP_BUILD)/5_2_route.odb $(TOP_ECO_INPUTS)" \
 	  bash -c "$(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_2_route FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_start.spef) \
 	  && $(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_2_route FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_start.spef FLOW_ECO_TO=5_3_eco_1) \
 	  && $(call top_eco_route,5_3_eco_1) \
-	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco_1 FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef)"
+	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco_1 FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef) \
+	  && $(call top_eco_tree,5_3_eco_1,$(TOP_BUILD)/reports/5_3_eco_1_changes.rpt)"
 
 top-eco: top-eco-1
-	$(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt" \
+	STAGE_TIMEOUT=$(TOP_ECO_TIMEOUT) $(STAGE) $(TOP) 5_3_eco "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_3_eco_summary.rpt $(TOP_BUILD)/reports/5_3_eco_clock_tree.rpt" \
 	  "$(TOP_BUILD)/5_3_eco_1.odb $(TOP_BUILD)/5_3_eco_1.spef flow/top/eco_summary.tcl $(TOP_ECO_INPUTS)" \
 	  bash -c "$(call top_eco_openroad,flow/top/eco.tcl,FLOW_ECO_FROM=5_3_eco_1 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_1.spef FLOW_ECO_TO=5_3_eco) \
 	  && $(call top_eco_route,5_3_eco) \
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_3_eco FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_3_eco.spef) \
+	  && $(call top_eco_tree,5_3_eco,$(TOP_BUILD)/reports/5_3_eco_changes.rpt) \
 	  && $(call top_eco_openroad,flow/top/eco_summary.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_3_eco FLOW_ECO_EARLIER=$(TOP_BUILD)/reports/5_3_eco_1_changes.rpt)"
 
-# a last round, on the wires of the second, that changes no part of the clock tree but a leaf driver's place, at
-# every corner, in passes while its extracted figures still miss (flow/top/eco_last.sh)
+# a last round, on the wires of the second, that changes the clock tree only where a pin is over its limit, at every
+# corner, in passes while its extracted figures still miss (flow/top/eco_last.sh)
 TOP_ECO_PASSES ?= 3
 # stage time limit of the last round: a pass takes 25 to 35 minutes on the full top, and three passes passed the
 # 90 minutes that flow/stage.sh allows a stage by default (the eighth closure run stopped in its third pass)
 TOP_ECO_LAST_TIMEOUT := 10800
 TOP_ECO_LAST_INPUTS = flow/top/eco_last.sh flow/top/extract.tcl flow/top/eco_last.tcl flow/top/eco_steps.tcl \
   flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh flow/top/clock.tcl flow/top/eco_clock.tcl \
-  flow/top/long_nets.tcl \
+  flow/top/long_nets.tcl $(TOP_TREE_INPUTS) \
   $(TOP_COMMON) $(TOP_RCX_RULES)
 top-eco-3: top-eco
-	STAGE_TIMEOUT=$(TOP_ECO_LAST_TIMEOUT) $(STAGE) $(TOP) 5_3_eco_3 "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt" \
+	STAGE_TIMEOUT=$(TOP_ECO_LAST_TIMEOUT) $(STAGE) $(TOP) 5_3_eco_3 "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt $(TOP_BUILD)/reports/5_3_eco_3_clock_tree.rpt" \
 	  "$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_BUILD)/reports/5_3_eco_summary.rpt $(TOP_ECO_LAST_INPUTS)" \
 	  $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV)) FLOW_BUILD_DIR=$(TOP_BUILD) FLOW_THREADS=$(TOP_THREADS) \
 	  FLOW_ECO_PASSES=$(TOP_ECO_PASSES) FLOW_ECO_ROUTE_SESSIONS=$(TOP_ECO_ROUTE_SESSIONS) flow/top/eco_last.sh
@@ -287,13 +304,14 @@ top-eco-3: top-eco
 # modes
 TOP_SHIFT_HOLD_INPUTS = flow/top/eco_shift.tcl flow/top/eco_shift_read.tcl flow/top/eco_shift_summary.tcl \
   flow/top/extract.tcl flow/top/eco_steps.tcl flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh \
-  flow/top/clock.tcl flow/top/long_nets.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_RCX_RULES)
+  flow/top/clock.tcl flow/top/long_nets.tcl $(TOP_TREE_INPUTS) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_RCX_RULES)
 top-shift-hold: top-eco-3
-	$(STAGE) $(TOP) 5_4_shift_hold "$(TOP_BUILD)/5_4_shift_hold.odb $(TOP_BUILD)/5_4_shift_hold.spef $(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt" \
+	STAGE_TIMEOUT=$(TOP_ECO_TIMEOUT) $(STAGE) $(TOP) 5_4_shift_hold "$(TOP_BUILD)/5_4_shift_hold.odb $(TOP_BUILD)/5_4_shift_hold.spef $(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt $(TOP_BUILD)/reports/5_4_shift_hold_clock_tree.rpt" \
 	  "$(TOP_BUILD)/5_3_eco_3.odb $(TOP_BUILD)/5_3_eco_3.spef $(TOP_BUILD)/reports/5_3_eco_3_summary.rpt $(TOP_SHIFT_HOLD_INPUTS)" \
 	  bash -c "$(call top_eco_openroad,flow/top/eco_shift.tcl,FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CORNERS='SS TT FF' FLOW_ECO_FROM=5_3_eco_3 FLOW_ECO_SPEF=$(TOP_BUILD)/5_3_eco_3.spef FLOW_ECO_TO=5_4_shift_hold) \
 	  && $(call top_eco_route,5_4_shift_hold) \
 	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_4_shift_hold FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_4_shift_hold.spef) \
+	  && $(call top_eco_tree,5_4_shift_hold,$(TOP_BUILD)/reports/5_4_shift_hold_changes.rpt) \
 	  && $(call top_eco_openroad,flow/top/eco_summary.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_4_shift_hold FLOW_ECO_EARLIER=$(TOP_BUILD)/reports/5_3_eco_3_summary.rpt) \
 	  && $(call top_eco_openroad,flow/top/eco_shift_summary.tcl,FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_4_shift_hold)"
 

@@ -7,6 +7,7 @@ source flow/top/clock.tcl
 source flow/top/eco_clock.tcl
 source flow/top/long_nets.tcl
 source flow/top/eco_steps.tcl
+source flow/top/eco_tree.tcl
 flow_open $::env(FLOW_ECO_FROM)
 # a routing session that stopped on a pin without access left this for the next one; this round starts afresh
 file delete -force $::build/$::env(FLOW_ECO_TO)_retry.odb
@@ -60,6 +61,10 @@ lassign [bound_skewed_gates] unskewed bound_lines
 puts "skew delay buffers removed $unskewed"
 lassign [delay_capture_gates $::env(FLOW_SETUP_MARGIN_PS)] skewed skew_lines
 puts "skew delay buffers added $skewed"
+
+# every pin of the tree within the limit again, each changed net read on an estimate of its new wire
+lassign [repair_tree_guard $cells $connections $::env(FLOW_CLOCK_SLEW_PS) $::env(FLOW_CLOCK_SLEW_PS)] tree_changes tree_lines
+puts "clock tree changes $tree_changes"
 
 # repair
 # Margins stay as in the earlier stages, since changed nets are timed on estimated wires until they are routed.
@@ -119,6 +124,10 @@ puts $handle ""
 puts $handle "clock gates delayed for the setup of their registers (ps, delay buffers)"
 puts $handle [join $skew_lines \n]
 puts $handle "skew delay buffers added $skewed"
+puts $handle ""
+puts $handle "clock tree pins held to the limit after the changes above (ps)"
+puts $handle [join $tree_lines \n]
+puts $handle ""
 puts $handle "cells new, moved or resized $changed_cells"
 puts $handle "nets routed again $rerouted"
 puts $handle [format "overflow     %d" $overflow]

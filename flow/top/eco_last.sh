@@ -6,7 +6,8 @@
 # first on those of 5_3_eco), is routed, extracted and summarized at every corner. A pass's changed nets are timed
 # on estimated wires, and the first pass on the fifth run's layout read +10.0 ps of hold at FF on estimates and
 # -1.5 ps once extracted (a scan path whose capture leaf driver the pass had moved), so another pass follows while
-# the extracted figures miss setup, hold, slew or capacitance, at most FLOW_ECO_PASSES in all. The last pass's
+# the extracted figures miss setup, hold, slew or capacitance, or a clock tree pin is over its limit, at most
+# FLOW_ECO_PASSES in all. The last pass's
 # database, parasitics and summary become those of 5_3_eco_3.
 set -euo pipefail
 build=$FLOW_BUILD_DIR
@@ -19,7 +20,8 @@ missing() {
     $0 == "after " stage ", extracted" { found = 1; next }
     found && /^(setup|hold) wns/ { seen++; if ($4 + 0 < 0) miss = 1 }
     found && /^(slew|cap) pins/ { seen++; if ($3 + 0 > 0) miss = 1 }
-    END { if (!found || seen < 8) { print "eco_last.sh: no extracted figures after " stage > "/dev/stderr"; exit 2 }
+    found && /^clock tree pins [0-9]+, over [0-9.]+ ps [0-9]+$/ { tree = 1; if ($NF + 0 > 0) miss = 1 }
+    END { if (!found || seen < 8 || !tree) { print "eco_last.sh: no extracted figures after " stage > "/dev/stderr"; exit 2 }
           exit miss ? 0 : 1 }' "$1"
 }
 
@@ -54,3 +56,5 @@ for report in setup_SS setup_TT setup_FF hold_SS hold_TT hold_FF electrical; do
   cp "$build/reports/${to}_$report.rpt" "$build/reports/5_3_eco_3_$report.rpt"
 done
 echo "eco_last.sh: 5_3_eco_3 is pass $pass of at most $FLOW_ECO_PASSES"
+# the stage ends with every clock tree pin within the limit on its extracted wires, or fails
+flow/top/eco_tree.sh 5_3_eco_3 "$build/reports/5_3_eco_3_summary.rpt"

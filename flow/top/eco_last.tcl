@@ -1,7 +1,8 @@
 # Last ECO round on the routed database of the second, on the parasitics extracted from it, at every corner. It
-# splits no clock net and adds no clock buffer: a third round that split clock nets again, as the first two do, took
-# hold at FF from -3.1 to -18.3 ps once extracted, since the new leaves were timed on estimated wires until they were
-# routed. It
+# runs none of the first two rounds' clock splits and delay steps: a third round that split clock nets again, as the
+# first two do, took hold at FF from -3.1 to -18.3 ps once extracted, since the new leaves were timed on estimated
+# wires until they were routed. It splits a clock net or adds a driver only where a tree pin is over the limit
+# (repair_tree_guard, eco_tree.tcl), and the pass after it repairs the timing on the extracted wires. It
 #  - in its first pass only, takes skew delay buffers off a clock gate whose latest register comes after the bound on
 #    the clock spread over both levels (bound_skewed_gates), and sizes up a clock driver whose sinks read over the
 #    tree's slew limit (size_clock_drivers), both on the extracted wires: in the ninth closure run the rounds left
@@ -25,6 +26,7 @@ source flow/top/clock.tcl
 source flow/top/eco_clock.tcl
 source flow/top/long_nets.tcl
 source flow/top/eco_steps.tcl
+source flow/top/eco_tree.tcl
 flow_open $::env(FLOW_ECO_FROM)
 # a routing session that stopped on a pin without access left this for the next one; this round starts afresh
 file delete -force $::build/$::env(FLOW_ECO_TO)_retry.odb
@@ -53,7 +55,8 @@ set block [ord::get_db_block]
 proc pin_of {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-set later_pass [expr {[regexp {_(\d+)$} $::env(FLOW_ECO_TO) -> pass] && $pass > 1}]
+# a pass that repairs a stage's extracted clock tree (eco_tree.sh) counts as a later pass
+set later_pass [expr {[info exists ::env(FLOW_ECO_LATER)] || ([regexp {_(\d+)$} $::env(FLOW_ECO_TO) -> pass] && $pass > 1)}]
 
 # the bound on the clock spread and the tree's slew limit, held on the extracted wires in the first pass
 set unskewed 0
@@ -102,6 +105,12 @@ foreach net [$block getNets] {
   incr centred
 }
 puts "clock buffers moved to the centre of their sinks $centred"
+
+# every pin of the tree within the limit again, each changed net read on an estimate of its new wire; the first pass
+# repairs what is over the flow's target, later passes what is over the constraints' limit
+set tree_limit [expr {$later_pass ? $::env(FLOW_TREE_SLEW_LIMIT_PS) : $::env(FLOW_CLOCK_SLEW_PS)}]
+lassign [repair_tree_guard $cells $connections $tree_limit $::env(FLOW_CLOCK_SLEW_PS)] tree_changes tree_lines
+puts "clock tree changes $tree_changes"
 
 # data nets over their slew limit on extracted wires, made again
 utl::teeStringBegin
@@ -153,6 +162,9 @@ puts $handle ""
 puts $handle "clock buffers with a sink over $::env(FLOW_CLOCK_SLEW_PS) ps, moved to the centre of their sinks where that is nearer, in the first pass only (ps, um)"
 puts $handle [join $clock_lines \n]
 puts $handle "clock buffers moved $centred"
+puts $handle ""
+puts $handle "clock tree pins held to the limit after the changes above (ps)"
+puts $handle [join $tree_lines \n]
 puts $handle ""
 puts $handle "data nets over their slew limit on extracted wires, made again (ps)"
 puts $handle [join $slew_lines \n]

@@ -11,6 +11,7 @@ source flow/open.tcl
 source flow/top/clock.tcl
 source flow/top/long_nets.tcl
 source flow/top/eco_steps.tcl
+source flow/top/eco_tree.tcl
 
 source flow/top/eco_shift_read.tcl
 
@@ -40,6 +41,9 @@ foreach scene $::env(FLOW_CORNERS) {
 global_route -start_incremental
 lassign [eco_snapshot] cells connections
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_passes $::env(FLOW_REPAIR_PASSES)
+# every pin of the tree within the constraints' limit, read with the functional constraints in a session of its own
+lassign [repair_tree_guard $cells $connections $::env(FLOW_TREE_SLEW_LIMIT_PS) $::env(FLOW_CLOCK_SLEW_PS)] tree_changes tree_lines
+puts "clock tree changes $tree_changes"
 set repaired [eco_figures]
 puts "after the repair, shift mode, changed nets on estimated wires\n[join $repaired \n]"
 
@@ -54,6 +58,8 @@ puts $handle "before, shift mode"
 puts $handle [join $start \n]
 puts $handle "after the repair, shift mode, changed nets on estimated wires"
 puts $handle [join $repaired \n]
+puts $handle "clock tree pins held to the limit (ps)"
+puts $handle [join $tree_lines \n]
 puts $handle "cells new, moved or resized $changed_cells"
 puts $handle "nets routed again $changed_nets; the global router rerouted $rerouted"
 puts $handle [format "overflow     %d" $overflow]

@@ -3,6 +3,8 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/top/eco_steps.tcl
+source flow/clock_tree.tcl
+source flow/top/eco_tree.tcl
 set stage $::env(FLOW_ECO_STAGE)
 flow_open $stage
 set_propagated_clock [all_clocks]
@@ -10,6 +12,13 @@ foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $::build/$stage.spef
 }
 set lines [eco_figures]
+# every pin of the clock tree against the constraints' limit, the full list in the stage's clock tree report
+lassign [tree_over $::env(FLOW_TREE_SLEW_LIMIT_PS)] tree_count tree_lines
+set handle [open $reports/${stage}_clock_tree.rpt w]
+puts $handle "$stage, extracted, at $::env(FLOW_CORNERS)"
+puts $handle [join $tree_lines \n]
+close $handle
+lappend lines [lindex $tree_lines 0] [lindex $tree_lines end]
 
 set handle [open $reports/${stage}_summary.rpt w]
 set earlier [open $::env(FLOW_ECO_EARLIER)]
