@@ -11,18 +11,21 @@ a west strip, the output stage in an east strip, and the register block, the
 AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. Release 1.3 is the twelfth closure run, which
-``make signoff`` built from RTL in a clean checkout (RTL of ``8ec0e3f``, the
-flow of ``7c02aa3``) and signed off there. The tile passes sign-off. The top
+The block is not signed off. Release 1.4 is the thirteenth closure run,
+which ``make signoff`` signed off in a clean checkout of ``47fd105`` (RTL of
+``8ec0e3f``); its tile is the twelfth run's (release 1.3), and its top was
+laid out again from the twelfth run's detailed route with every clock tree
+pin held to 60 ps. The tile passes sign-off. The top
 is routed to GDS with no overflow and no router DRC, and passes every check of
 sign-off but the static drop: setup and hold in both modes at every corner,
 slew, clock-pin slew and port skew, the comparison with the RTL, the
 crossing check, DRC, routing and LVS. Flat timing of both levels and the clock
-skew across both levels pass; the clock tree slew of the top misses by 1.2 ps
-at SS and the static drop misses. The views of ``make handoff`` were written
-from these layouts in the same checkout. What the block misses is listed in
-section Open items. A figure in these notes is of the twelfth run's layouts
-unless it names another run.
+skew and the clock tree slew across both levels pass; the static drop
+misses. The views of ``make handoff`` were written from these layouts in the
+same checkout. What the block misses is listed in section Open items. A
+figure in these notes is of the twelfth run's layouts unless it names another
+run; the thirteenth run changed the top's cells after detailed route only,
+and ``runs/top_closure.rst`` gives its figures.
 
 Hand-off views
 ==============
@@ -68,10 +71,9 @@ level's routed database.
      - none
 
 The physical-only cells are the masters that have supply pins alone: the fill,
-decap and tap cells. ``make handoff`` at commit ``7c02aa3`` on the twelfth
-run's layouts wrote all 22 views (the tile's from the same tile layout in an
-earlier session of that checkout). Its ``maupin_tr.v`` keeps
-47,048 standard cells and the 16 tiles and leaves out 200,003 physical-only
+decap and tap cells. ``make handoff`` at commit ``47fd105`` on the thirteenth
+run's layouts wrote all 22 views. Its ``maupin_tr.v`` keeps
+47,216 standard cells and the 16 tiles and leaves out 200,063 physical-only
 cells, and its ``tr_tile.v`` keeps 61,402 cells and leaves out 62,370.
 
 A few of the views differ from what the usual flow writes:
@@ -597,20 +599,14 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The layouts of the twelfth closure run (release 1.3) miss the following,
+The layouts of the thirteenth closure run (release 1.4) miss the following,
 each recorded in sign-off's pending list or in the project's own checks:
 
 * Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
   2.89% and 4.03% for both levels against 2%. Three grids were tried; what
   limits it is the M6 and M7 room over the tiles.
-* Clock tree slew: one pin of the top's tree reads 61.2 ps at SS against the
-  specification's 60 ps (``clkbuf_4_12__f_htree_tap_37_net/A``, 56.6 ps at TT
-  and 56.2 ps at FF). The layout's second ECO round hung a split's new
-  buffer on that net, and the last ECO stage sized its driver up to a
-  ``BUFx24``, the largest clock buffer, and moved it to the centre of its
-  loads, 102 um apart; no step after the split splits a clock net again.
-* The top delivers the tile's broadcast inputs up to 256 ps after the tile's
-  input budget and takes up to 285 ps more than its output budget (Maupin-TR
+* The top delivers the tile's broadcast inputs up to 236 ps after the tile's
+  input budget and takes up to 295 ps more than its output budget (Maupin-TR
   specification, section Tile port budgets); flat timing of both levels
   meets every path across the boundary.
 * Size of about 1.03 million cells against the requirements' 412,000, because

@@ -492,6 +492,19 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,794
      - 7c02aa3
      - ``top_closure.rst``, ``release.rst``
+   * - thirteenth run, top from release 1.3's routed stages, every ECO stage
+       holding the clock tree to 60 ps; the first round took two tree repair
+       passes, the last ECO stage one pass (``make signoff``)
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only)
+     - +8.5
+     - 0.00
+     - +10.0
+     - 0
+     - 0
+     - 6,807
+     - 47fd105
+     - ``top_closure.rst``, ``release.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

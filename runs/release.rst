@@ -2,6 +2,72 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 is the commit that brought this section, tagged ``v1.4``. Its
+build and sign-off inputs are those of ``47fd105``: the RTL of ``8ec0e3f``
+and the top's flow whose ECO stages hold every clock tree pin to the
+constraints' 60 ps (``runs/top_closure.rst``, section Thirteenth closure
+run). The release commit changes the README, the documents, the reasons in
+``signoff/pending`` and the records in ``runs/``. The block is not signed off:
+the tile passes, the top is open on the static drop alone, and among the
+project's own checks the IR sum misses.
+
+The run of release 1.4
+----------------------
+
+A clean checkout of ``47fd105`` in a folder of its own, with an empty
+``HOME`` and a copy of release 1.3's build folder, ran ``make top`` from
+20:42 UTC with the makefile's thread counts: the tile and the top's stages
+up to detailed route were up to date (content stamps), and the first ECO
+round (83 minutes, two tree repair passes among them), the second (26), the
+last ECO stage (26, one pass), the shift-mode hold stage (15), the final
+stage and the GDS ran. ``make signoff`` followed from 23:17 UTC, beside
+``make handoff`` (22 views, none missing) and ``make top-port-arrivals``,
+and ended at 00:49 UTC with exit status 2 from the one failed own check:
+``signoff: 15 passed, 1 failed``.
+
+Results of release 1.4
+----------------------
+
+.. list-table:: ``make signoff`` of release 1.4
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_tr_tile``, ``build_maupin_tr``
+     - pass
+   * - ``signoff run signoff/tr_tile.toml``
+     - SIGNOFF PASS, 27 checks passed: setup +12.1 ps at SS, hold +5.9 ps at
+       FF, 29.85 mW
+   * - ``signoff run signoff/maupin_tr.toml``
+     - SIGNOFF OPEN, 28 checks passed, open: ir (2.65% and 3.77%); setup
+       +8.5 ps at SS, hold +10.0 ps at FF, clock-pin slew 48.8 ps at TT, port
+       skew 14.0 ps at SS on ``clk``, 516.9 mW, 47,216 placed cells
+   * - ``scan_shift``, ``slvt_share``, ``utilization`` of each level
+     - pass: chains of 3,870 and up to 4,618; SLVT 5.37% and 3.45%;
+       utilization 62.38% and 14.19%
+   * - ``flat_timing``
+     - pass: setup +6.4 ps at SS in ``func``, hold +0.5 ps at FF in both
+       modes
+   * - ``clock_skew``
+     - pass: 88.2 ps at SS, 54.8 ps at TT, 53.1 ps at FF
+   * - ``clock_slew``
+     - pass: 54.8 ps at SS, 50.8 ps at TT, 50.6 ps at FF
+   * - ``idle_power_ratio``
+     - pass: 10.63 mW against 516.9 mW at TT, 2.06%
+   * - ``ir_drop``
+     - fail: 2.89% on VDD and 4.03% on VSS, both levels summed
+   * - ``xprop_reset``
+     - pass
+
+The record check of both levels passed against release 1.3's figures in
+``runs/signoff.csv``, which this release keeps: a top sign-off with
+``--record`` beside the run read a different drop (``runs/top_closure.rst``)
+and its figures were not committed. ``make signoff-faults`` and CI were not
+run on this release's data in this session.
+
 Release 1.3
 ===========
 
