@@ -64,8 +64,9 @@ Results of release 1.4
 
 The record check of both levels passed against release 1.3's figures in
 ``runs/signoff.csv``, which this release keeps: a top sign-off with
-``--record`` beside the run read a different drop (``runs/top_closure.rst``)
-and its figures were not committed. ``make signoff-faults`` and CI were not
+``--record`` beside the run had no tile run beside its output folder, drew no
+current in the tiles (``runs/top_closure.rst``), and its figures were not
+committed. ``make signoff-faults`` and CI were not
 run on this release's data in this session.
 
 Release 1.3
