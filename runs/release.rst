@@ -66,8 +66,13 @@ The record check of both levels passed against release 1.3's figures in
 ``runs/signoff.csv``, which this release keeps: a top sign-off with
 ``--record`` beside the run had no tile run beside its output folder, drew no
 current in the tiles (``runs/top_closure.rst``), and its figures were not
-committed. ``make signoff-faults`` and CI were not
-run on this release's data in this session.
+committed.
+
+After the release commit, ``make signoff-faults`` ran in the same checkout on
+this run's data (from 02:00 UTC): every one of its 11 steps failed on its bad
+input as it must (``signoff-faults: 11 failed as they must, 0 did not``).
+``bash .ci/run`` in a clean clone of ``9ff5f41`` with an empty ``HOME``:
+``ci: 8 passed, 0 failed`` in 19 minutes.
 
 Release 1.3
 ===========
