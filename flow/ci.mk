@@ -7,7 +7,7 @@ ci: ci-model ci-function-tile ci-function-top ci-xprop ci-clock-enable ci-reset-
 	@echo "ci: 8 passed, 0 failed"
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py tests/test_merge_views.py
+	python3 -m pytest -q tests/test_model.py tests/test_merge_views.py tests/test_tile_ports.py
 
 ci-function-tile:
 	signoff run signoff/tr_tile.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)/tr_tile

@@ -5,6 +5,8 @@ SIGNOFF_RESULTS := $(SIGNOFF_OWN)/results.txt
 SIGNOFF_TILE_OUT := $(SIGNOFF_FULL)/$(TILE)
 SIGNOFF_TOP_OUT := $(SIGNOFF_FULL)/$(TOP)
 CHECK_PYTHON ?= python3
+# a comma inside the arguments of a call
+COMMA := ,
 
 # final views as signoff exports them, parasitics by corner
 TILE_FINAL_NETLIST ?= $(SIGNOFF_TILE_OUT)/layout/final.v
@@ -15,6 +17,7 @@ TILE_FINAL_DB ?= $(TILE_BUILD)/6_final.odb
 TOP_FINAL_DB ?= $(TOP_BUILD)/6_final.odb
 
 # settings of the checks
+SIGNOFF_RECORD ?= --record
 FLAT_CORNERS := SS FF TT
 FLAT_JOBS ?= 2
 UTIL_GROWTH_POINTS := 10
@@ -47,6 +50,12 @@ POWER_CMD = $(SIGNOFF) run signoff/$(TILE)_idle.toml --only power --out $(SIGNOF
   --out $(SIGNOFF_OWN)/power/$(TOP); $(CHECK_PYTHON) scripts/idle_power.py --idle $(SIGNOFF_OWN)/power/$(TOP) \
   --idle-tile $(SIGNOFF_OWN)/power/$(TILE) --full $(SIGNOFF_TOP_OUT) --full-tile $(SIGNOFF_TILE_OUT) --top $(TOP) \
   --tile $(TILE) --max-pct 15 --key idle_power_ratio
+# tile port arrivals of the final layout at SS and FF against the tile's port budgets; scan_en is held by case
+# analysis in the functional mode and tile_index is tied at the top, so no timed path reaches either
+TILE_PORTS_UNTIMED := scan_en tile_index
+TILE_PORTS_CMD = $(MAKE) --no-print-directory top-port-arrivals && $(CHECK_PYTHON) scripts/tile_ports.py \
+  --sdc $(TILE_FUNC_SDC) --report SS=$(TOP_BUILD)/reports/6_port_arrivals_SS.rpt \
+  --report FF=$(TOP_BUILD)/reports/6_port_arrivals_FF.rpt --untimed $(TILE_PORTS_UNTIMED) --key tile_ports
 IR_CMD = $(CHECK_PYTHON) scripts/ir_drop.py --top-signoff $(SIGNOFF_TOP_OUT) --tile-signoff $(SIGNOFF_TILE_OUT) \
   --top $(TOP) --tile $(TILE) --max-pct 2 --key ir_drop
 
@@ -65,6 +74,7 @@ define own_checks
 	@$(call own_step,flat_timing,$(FLAT_CMD))
 	@$(call own_step,clock_skew,$(SKEW_CMD))
 	@$(call own_step,clock_slew,$(SLEW_CMD))
+	@$(call own_step,tile_ports,$(TILE_PORTS_CMD))
 	@$(call own_step,idle_power_ratio,$(POWER_CMD))
 	@$(call own_step,ir_drop,$(IR_CMD))
 	@$(call own_step,xprop_reset,tests/xprop/run.sh)
@@ -82,16 +92,17 @@ signoff:
 	@$(call own_step,build_$(TILE),$(MAKE) --no-print-directory tile)
 	@$(call own_step,build_$(TOP),$(MAKE) --no-print-directory top)
 	@# the top's levels, power and drop checks read the tile's own run, so the tile goes first
-	@$(call own_step,signoff_$(TILE),$(SIGNOFF) run $(TILE_SIGNOFF) --out $(SIGNOFF_TILE_OUT))
-	@$(call own_step,signoff_$(TOP),$(SIGNOFF) run $(TOP_SIGNOFF) --out $(SIGNOFF_TOP_OUT))
+	@# each level's figures go to runs/signoff.csv (--record); SIGNOFF_RECORD= leaves them out
+	@$(call own_step,signoff_$(TILE),$(SIGNOFF) run $(TILE_SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_TILE_OUT))
+	@$(call own_step,signoff_$(TOP),$(SIGNOFF) run $(TOP_SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT))
 	$(own_checks)
-	@$(call own_summary,signoff,16)
+	@$(call own_summary,signoff,17)
 
 # the own checks alone, on views that are already built
 signoff-own:
 	@rm -rf $(SIGNOFF_OWN) && mkdir -p $(SIGNOFF_OWN) && : > $(SIGNOFF_RESULTS)
 	$(own_checks)
-	@$(call own_summary,signoff-own,12)
+	@$(call own_summary,signoff-own,13)
 
 # each check on a deliberately broken input, where every one must fail
 FAULTS := $(SIGNOFF_FULL)/faults
@@ -138,6 +149,9 @@ signoff-faults:
 	  $(CHECK_PYTHON) $(CURDIR)/scripts/idle_power.py --idle ../$(TOP) --idle-tile ../$(TILE) \
 	  --full $(abspath $(SIGNOFF_TOP_OUT)) --full-tile $(abspath $(SIGNOFF_TILE_OUT)) --top $(TOP) --tile $(TILE) \
 	  --max-pct 15 --key idle_power_ratio; })
+	@$(call fault_step,tile_ports_late_reset,^tile_ports: miss: rst_n at SS: arrives at [0-9.]+ ps$(COMMA) after its 300 ps budget,\
+	  $(CHECK_PYTHON) scripts/tile_ports.py --sdc $(TILE_FUNC_SDC) --report SS=tests/faults/tile_ports_release_1_4/6_port_arrivals_SS.rpt \
+	  --report FF=tests/faults/tile_ports_release_1_4/6_port_arrivals_FF.rpt --untimed $(TILE_PORTS_UNTIMED) --key tile_ports)
 	@$(call fault_step,ir_level_sum,^FAIL ir_drop: [0-9]+ misses,$(IR_CMD) --top-signoff tests/faults/ir_level_sum/$(TOP) \
 	  --tile-signoff tests/faults/ir_level_sum/$(TILE))
 	@$(call fault_step,xprop_psi_reset,XPROP FAIL,tests/xprop/run.sh --fault tests/faults/xprop_psi_reset.patch)
@@ -147,4 +161,4 @@ signoff-faults:
 	@$(call fault_step,reset_capture_async,RESET CAPTURE FAIL: [0-9]+ of,tests/reset_capture/run.sh $(FAULTS)/reset_capture_async/rtl)
 	@passed=$$(grep -c '^PASS' $(FAULT_RESULTS)); failed=$$(grep -c '^FAIL' $(FAULT_RESULTS)); \
 	  cat $(FAULT_RESULTS); echo "signoff-faults: $$passed failed as they must, $$failed did not"; \
-	  [ "$$failed" -eq 0 ] && [ "$$passed" -eq 11 ]
+	  [ "$$failed" -eq 0 ] && [ "$$passed" -eq 12 ]

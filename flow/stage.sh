@@ -18,21 +18,63 @@ stamp=$build/$stage.sha
 log=$build/logs/$stage.log
 mkdir -p "$build/logs" "$build/reports"
 
-# content hash of inputs and command
+# content hash of inputs and command; scripts and constraints are hashed without their whole-line comments, so that
+# a comment edit redoes no stage
 for file in $inputs; do
   if [ ! -f "$file" ]; then
     echo "stage $level/$stage: input $file is missing" >&2
     exit 1
   fi
 done
-digest=$(
+content_hash() {
+  case "$1" in
+    *.tcl|*.sh|*.sdc) sed '/^[[:space:]]*#/d' | sha256sum | cut -d' ' -f1 ;;
+    *) sha256sum | cut -d' ' -f1 ;;
+  esac
+}
+# the input as committed at revision $2, or as it stands where that revision does not hold it
+input_at() {
+  if [ -n "$2" ] && git cat-file -e "$2:$1" 2>/dev/null; then
+    git show "$2:$1"
+  else
+    cat "$1"
+  fi
+}
+# digest_of METHOD REVISION COMMAND...: METHOD is content (the hash above) or raw (whole files, as stamps were made
+# before comments were left out)
+digest_of() {
+  local method=$1 revision=$2
+  shift 2
   {
     for file in $inputs; do
-      printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
+      if [ "$method" = raw ]; then
+        printf '%s %s\n' "$file" "$(input_at "$file" "$revision" | sha256sum | cut -d' ' -f1)"
+      else
+        printf '%s %s\n' "$file" "$(input_at "$file" "$revision" | content_hash "$file")"
+      fi
     done
     printf '%s\n' "$@"
   } | sha256sum | cut -d' ' -f1
-)
+}
+digest=$(digest_of content "" "$@")
+
+# STAGE_RESTAMP_FROM=REVISION takes over a stamp made by whole-file hashing: a stage whose stamp is the raw digest of
+# its inputs as they stand, or of its inputs as committed at REVISION where those differ from today's only in comment
+# lines, gets today's digest and is not redone
+if [ -n "${STAGE_RESTAMP_FROM:-}" ] && [ -f "$stamp" ]; then
+  complete=1
+  for file in $outputs; do
+    [ -e "$file" ] || complete=0
+  done
+  old=$(cat "$stamp")
+  if [ $complete -eq 1 ] && [ "$old" != "$digest" ]; then
+    if [ "$old" = "$(digest_of raw "" "$@")" ] || { [ "$old" = "$(digest_of raw "$STAGE_RESTAMP_FROM" "$@")" ] \
+        && [ "$(digest_of content "$STAGE_RESTAMP_FROM" "$@")" = "$digest" ]; }; then
+      echo "$digest" > "$stamp"
+      echo "stage $level/$stage: stamp taken over from whole-file hashing"
+    fi
+  fi
+fi
 
 # skip when nothing changed
 current=1

@@ -187,7 +187,7 @@ TOP_COMMON = flow/open.tcl flow/clock_tree.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.
 top_openroad = $(call stage_env,$(TOP_FLOW_ENV)) $(OPENROAD) -exit -no_init -threads $(1) $(2)
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-bumps top-bumps-update top-global-place top-place \
-  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-shift-hold top-final top-gds top-port-arrivals
+  top-cts top-global-route top-route top-eco-1 top-eco top-eco-3 top-shift-hold top-ports top-final top-gds top-port-arrivals
 
 top: top-gds
 
@@ -227,7 +227,7 @@ TOP_CTS_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_C
 TOP_ROUTE_ENV := FLOW_CLOCK_LAYER FLOW_CLOCK_MIN_ROUTING_LAYER FLOW_LAYER_ADJUSTMENT FLOW_ANTENNA_ITERATIONS FLOW_HOLD_MARGIN_PS \
   FLOW_LONG_NET_LENGTH FLOW_CLOCK_DELAY_BUFFER
 TOP_DETAIL_ROUTE_ENV := $(TOP_ROUTE_ENV) FLOW_ROUTE_ITERATIONS
-TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_TILE_CLOCK_SLEW_PS
+TOP_FINAL_ENV := FLOW_FILL_CELLS FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_TILE_CLOCK_SLEW_PS FLOW_FINAL_FROM
 TOP_ECO_ENV := $(TOP_DETAIL_ROUTE_ENV) FLOW_RCX_RULES FLOW_GRID_LAYER_RESISTANCE FLOW_CLOCK_SLEW_PS FLOW_SKEW_LIMIT_PS \
   FLOW_SKEW_MARGIN_PS FLOW_TREE_SLEW_LIMIT_PS FLOW_TREE_PASSES FLOW_TREE_SDC
 top_stage_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(1)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(2)
@@ -315,10 +315,44 @@ top-shift-hold: top-eco-3
 	  && $(call top_eco_openroad,flow/top/eco_summary.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_4_shift_hold FLOW_ECO_EARLIER=$(TOP_BUILD)/reports/5_3_eco_3_summary.rpt) \
 	  && $(call top_eco_openroad,flow/top/eco_shift_summary.tcl,FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_4_shift_hold)"
 
+# Tile port ECO (flow/top/eco_ports.tcl) on the wires of the shift-mode hold stage: the targets at which it works on
+# a tile port, each inside the figure that the top holds for it (the specification's Tile port budgets, and the
+# README's targets for the ports that the top does not hold). rst_n is worked on above 290 ps at SS, 10 ps inside its
+# 300 ps budget for the change from estimated to extracted wires; inputs earlier than -10 ps at FF get a delay buffer,
+# 5 ps inside the -15 ps target. The tiles' clock-to-output is read at a late derate of 1.11 in place of the
+# constraints' 1.05 during the setup repair, about 24 ps of a 400 ps clock-to-output at SS, so that the worst path
+# after a detector sum (ted_sum, 14.5 ps of slack and 794.5 ps taken after the pin on release 1.4's layout) ends
+# 10 ps inside the 786 ps target once its slack reaches the setup margin.
+TOP_PORT_RESET_PS := 290
+TOP_PORT_EARLIEST_PS := -10
+TOP_PORT_OUTPUT_DERATE := 1.11
+TOP_PORT_BUFFER = BUFx2_ASAP7_75t_$(TOP_TAG)
+TOP_PORT_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+top-%: private FLOW_PORT_RESET_PS = $(TOP_PORT_RESET_PS)
+top-%: private FLOW_PORT_EARLIEST_PS = $(TOP_PORT_EARLIEST_PS)
+top-%: private FLOW_PORT_OUTPUT_DERATE = $(TOP_PORT_OUTPUT_DERATE)
+top-%: private FLOW_PORT_BUFFER = $(TOP_PORT_BUFFER)
+top-%: private FLOW_PORT_DELAY_BUFFER = $(TOP_PORT_DELAY_BUFFER)
+TOP_PORTS_ENV := FLOW_PORT_RESET_PS FLOW_PORT_EARLIEST_PS FLOW_PORT_OUTPUT_DERATE FLOW_PORT_BUFFER FLOW_PORT_DELAY_BUFFER
+top_ports_openroad = $(call stage_env,$(TOP_FLOW_ENV) $(TOP_ECO_ENV) $(TOP_PORTS_ENV)) $(2) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) $(1)
+TOP_PORTS_INPUTS = flow/top/eco_ports.tcl flow/top/eco_shift_read.tcl flow/top/eco_shift_summary.tcl \
+  flow/top/extract.tcl flow/top/eco_steps.tcl flow/top/eco_summary.tcl flow/top/eco_route.tcl flow/retry.sh \
+  flow/top/clock.tcl flow/top/long_nets.tcl $(TOP_TREE_INPUTS) $(TOP_SHIFT_SDC) $(TOP_COMMON) $(TOP_RCX_RULES)
+top-ports: top-shift-hold
+	STAGE_TIMEOUT=$(TOP_ECO_TIMEOUT) $(STAGE) $(TOP) 5_5_ports "$(TOP_BUILD)/5_5_ports.odb $(TOP_BUILD)/5_5_ports.spef $(TOP_BUILD)/reports/5_5_ports_summary.rpt $(TOP_BUILD)/reports/5_5_ports_clock_tree.rpt" \
+	  "$(TOP_BUILD)/5_4_shift_hold.odb $(TOP_BUILD)/5_4_shift_hold.spef $(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt $(TOP_PORTS_INPUTS)" \
+	  bash -c "$(call top_ports_openroad,flow/top/eco_ports.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_FROM=5_4_shift_hold FLOW_ECO_SPEF=$(TOP_BUILD)/5_4_shift_hold.spef FLOW_ECO_TO=5_5_ports) \
+	  && $(call top_eco_route,5_5_ports) \
+	  && $(call top_eco_openroad,flow/top/extract.tcl,FLOW_EXTRACT_STAGE=5_5_ports FLOW_EXTRACT_SPEF=$(TOP_BUILD)/5_5_ports.spef) \
+	  && $(call top_eco_tree,5_5_ports,$(TOP_BUILD)/reports/5_5_ports_changes.rpt) \
+	  && $(call top_eco_openroad,flow/top/eco_summary.tcl,FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_5_ports FLOW_ECO_EARLIER=$(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt) \
+	  && $(call top_eco_openroad,flow/top/eco_shift_summary.tcl,FLOW_SDC=$(TOP_SHIFT_SDC) FLOW_CORNERS='SS TT FF' FLOW_ECO_STAGE=5_5_ports)"
+
 top-final: private FLOW_TILE_CLOCK_SLEW_PS = $(TILE_CLOCK_PIN_SLEW_PS_SS)
-top-final: top-shift-hold
+top-final: private FLOW_FINAL_FROM = 5_5_ports
+top-final: top-ports
 	$(STAGE) $(TOP) 6_final "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef" \
-	  "$(TOP_BUILD)/5_4_shift_hold.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_4_shift_hold_summary.rpt \
+	  "$(TOP_BUILD)/5_5_ports.odb $(TOP_BUILD)/reports/5_1_global_route_summary.rpt $(TOP_BUILD)/reports/5_5_ports_summary.rpt \
 	  flow/top/final.tcl flow/top/net_classes.tcl $(TOP_COMMON) $(TOP_RCX_RULES)" \
 	  $(call top_stage_openroad,$(TOP_FINAL_ENV),flow/top/final.tcl)
 

@@ -90,3 +90,10 @@ reason = "scan flops replace the plain ones at the floorplan and chains 16 and 1
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst*", "ahb_hprot*", "ahb_hmastlock"]
 reason = "AHB-Lite inputs that a word-only slave without protection or locking has no use for: the two low address bits (every register is a 32-bit word and HSIZE refuses a sub-word access), HTRANS[0] (SEQ and NONSEQ are alike to a slave that answers each transfer alone, IDLE and BUSY alike), the burst type, the protection bits and the lock"
+
+# The tile port ECO (flow/top/eco_ports.tcl) works on the routed database of the shift-mode hold stage: it may only
+# resize cells and add buffers, and leaves the ports, the clock tree, the pins and the outline as they were.
+[frozen]
+start = "build/maupin_tr/5_4_shift_hold.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+reason = "the tile port ECO changes only the data paths at the tile ports"

@@ -1,21 +1,8 @@
-# The clock tree's slew limit held in every ECO stage of the top (eco.tcl, eco_last.tcl, eco_shift.tcl).
-#
-# The constraints limit the transition at every pin of the clock tree to 60 ps at every corner (set_max_transition
-# -clock_path), and the flow's slew violation count, which the ECO steps act on, does not read the tree's pins
-# against it. Each step of an ECO round that hangs a buffer on a clock net, splits one or moves or resizes a clock
-# driver reads only the parasitics extracted before the round, which no longer fit a net whose pins changed: in the
-# twelfth closure run the second round hung a split's BUFx24 on clknet_2_3_0_htree_tap_37_net, whose loads then
-# spread over 102 um, read the net's old wire without the new pin, and left it at 90.3 ps at SS once extracted; the
-# last stage resized and moved its driver on the same stale reading, and sign-off found 61.2 ps.
-#
-# So each stage ends its clock changes with repair_tree_guard: the tree is read again in a session of its own
-# (eco_tree_repair.tcl), with the extracted wires of the nets that are unchanged and a placement estimate for every
-# clock net whose pins changed or whose cells moved, and each net with a pin over the limit gets a larger driver, its
-# driver moved to the centre of its sinks, or a second driver at the same level for the far half of its sinks, each
-# change read again, until no pin is over. The session returns its changes as commands of this file, which the stage
-# replays, so that the stage's own timing keeps the parasitics that its repairs have always read. After routing and
-# extraction each stage reads the tree once more (eco_tree_check.tcl, eco_tree.sh), and a pin over the limit there
-# gets another pass before the stage ends.
+# Holds every pin of the top's clock tree to the constraints' 60 ps limit (set_max_transition -clock_path) in the ECO
+# stages: an ECO's clock changes are timed on parasitics extracted before them, which no longer fit a net whose pins
+# changed, so repair_tree_guard reads the tree again in a session of its own (eco_tree_repair.tcl), with a placement
+# estimate for each changed clock net, and resizes, moves or splits the driver of each net with a pin over the limit;
+# each stage then reads the tree once more on its extracted wires before it ends (eco_tree_check.tcl, eco_tree.sh).
 
 # every pin of the clock network, with its worst transition over the corners loaded (ps); a list of {pin net slew}
 proc tree_pin_slews {} {

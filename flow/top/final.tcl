@@ -1,7 +1,8 @@
 # functional constraints, with the test controls held as sign-off holds them
 set ::clock_tree_built 1
 source flow/open.tcl
-flow_open 5_4_shift_hold
+# the last routing stage
+flow_open $::env(FLOW_FINAL_FROM)
 set_propagated_clock [all_clocks]
 
 # fill and supplies
@@ -85,7 +86,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(FLOW_MA
 lappend lines [format "tile clock pin slew %.1f ps, the tile views assume %s ps at SS" $tile_clock_slew \
   $::env(FLOW_TILE_CLOCK_SLEW_PS)]
 lappend lines [format "overflow     %d" [stage_figure 5_1_global_route overflow]]
-lappend lines [format "drc          %d" [stage_figure 5_4_shift_hold drc]]
+lappend lines [format "drc          %d" [stage_figure $::env(FLOW_FINAL_FROM) drc]]
 lappend lines [format "antennas     %d" $antennas]
 foreach scene $::env(FLOW_CORNERS) {
   lappend lines [format "setup wns %-2s %.1f ps" $scene [slack $scene max]]

@@ -3,8 +3,9 @@
 # the top takes after each output pin, both from the tile's reference (its clock pin's arrival, midway between early
 # and late, plus the tile's mean register arrival from its abstract), the instant that the tile port budgets of the
 # specification count from. Inputs give the latest arrival (max paths) and the earliest (min paths); outputs give
-# the period less the required time at the pin less the reference (max paths). Each figure is the worst over the
-# sixteen tiles and the port's bits; a pin that no timed path reaches (scan_en, held by the constraints) is listed
+# the period less the required time at the pin less the reference (max paths), and how long after the reference the
+# top needs the output held (the hold required time at the pin less the reference, min paths). Each figure is the
+# worst over the sixteen tiles and the port's bits; a pin that no timed path reaches (scan_en, held by the constraints) is listed
 # as untimed.
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -69,17 +70,27 @@ foreach tile $tiles {
     } else {
       set arrival [pin_figure $pin {arrival_max_rise arrival_max_fall} max]
       set slack [pin_figure $pin {slack_max_rise slack_max_fall} min]
-      if {$arrival eq "" || $slack eq ""} {
+      set held ""
+      foreach rf {rise fall} {
+        set early [pin_figure $pin arrival_min_$rf min]
+        set margin [pin_figure $pin slack_min_$rf min]
+        if {$early ne "" && $margin ne ""} {
+          # hold slack is the arrival less the required time
+          set needed [expr {$early - $margin - $reference}]
+          set held [expr {$held eq "" ? $needed : max($held, $needed)}]
+        }
+      }
+      if {$arrival eq "" || $slack eq "" || $held eq ""} {
         dict incr untimed $port
         continue
       }
       # the time that the top takes after the pin: reference plus period less the required time at the pin
       set taken [expr {$reference + $period - ($arrival + $slack)}]
       if {[dict exists $outputs $port]} {
-        lassign [dict get $outputs $port] pins worst
-        dict set outputs $port [list [incr pins] [expr {max($worst, $taken)}]]
+        lassign [dict get $outputs $port] pins worst worst_held
+        dict set outputs $port [list [incr pins] [expr {max($worst, $taken)}] [expr {max($worst_held, $held)}]]
       } else {
-        dict set outputs $port [list 1 $taken]
+        dict set outputs $port [list 1 $taken $held]
       }
     }
   }
@@ -92,10 +103,10 @@ foreach port [lsort [dict keys $inputs]] {
   lassign [dict get $inputs $port] pins latest earliest
   lappend lines [format "%-16s %6d %14.1f %14.1f" $port $pins $latest $earliest]
 }
-lappend lines "" [format "%-16s %6s %14s" output pins taken]
+lappend lines "" [format "%-16s %6s %14s %14s" output pins taken held]
 foreach port [lsort [dict keys $outputs]] {
-  lassign [dict get $outputs $port] pins taken
-  lappend lines [format "%-16s %6d %14.1f" $port $pins $taken]
+  lassign [dict get $outputs $port] pins taken held
+  lappend lines [format "%-16s %6d %14.1f %14.1f" $port $pins $taken $held]
 }
 lappend lines "" [format "%-16s %6s" untimed pins]
 dict for {port pins} $untimed {
