@@ -11,21 +11,20 @@ a west strip, the output stage in an east strip, and the register block, the
 AHB-Lite slave and the clock and reset entry in a south strip. Signals route up
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. Release 1.4 is the thirteenth closure run,
-which ``make signoff`` signed off in a clean checkout of ``47fd105`` (RTL of
-``8ec0e3f``); its tile is the twelfth run's (release 1.3), and its top was
-laid out again from the twelfth run's detailed route with every clock tree
-pin held to 60 ps. The tile passes sign-off. The top
+The block is not signed off. Release 1.5 is the fourteenth closure run,
+which ``make signoff`` signed off in a clean checkout of ``14195a1`` (RTL of
+``8ec0e3f``); its tile is the twelfth run's (release 1.3), and its top is the
+thirteenth run's (release 1.4) with a tile port ECO on its routed database,
+which brought ``rst_n`` within its budget. The tile passes sign-off. The top
 is routed to GDS with no overflow and no router DRC, and passes every check of
 sign-off but the static drop: setup and hold in both modes at every corner,
 slew, clock-pin slew and port skew, the comparison with the RTL, the
 crossing check, DRC, routing and LVS. Flat timing of both levels and the clock
-skew and the clock tree slew across both levels pass; the static drop
-misses. The views of ``make handoff`` were written from these layouts in the
+skew and the clock tree slew across both levels pass; the static drop and
+the tile port budgets miss. The views of ``make handoff`` were written from these layouts in the
 same checkout. What the block misses is listed in section Open items. A
-figure in these notes is of the twelfth run's layouts unless it names another
-run; the thirteenth run changed the top's cells after detailed route only,
-and ``runs/top_closure.rst`` gives its figures.
+figure in these notes is of the fourteenth run's layouts (release 1.5) unless
+it names another run.
 
 Hand-off views
 ==============
@@ -71,9 +70,9 @@ level's routed database.
      - none
 
 The physical-only cells are the masters that have supply pins alone: the fill,
-decap and tap cells. ``make handoff`` at commit ``47fd105`` on the thirteenth
+decap and tap cells. ``make handoff`` at commit ``14195a1`` on the fourteenth
 run's layouts wrote all 22 views. Its ``maupin_tr.v`` keeps
-47,216 standard cells and the 16 tiles and leaves out 200,063 physical-only
+47,253 standard cells and the 16 tiles and leaves out 200,071 physical-only
 cells, and its ``tr_tile.v`` keeps 61,402 cells and leaves out 62,370.
 
 A few of the views differ from what the usual flow writes:
@@ -207,17 +206,17 @@ registers' clock arrivals, midway between early and late, as follows:
    * - ``clk``
      - SS
      - 791.3
-     - 886.9
-     - 66,542; earliest in tile 12, latest ``u_loop_hub.octant_compare[2]_reg``
+     - 879.0
+     - 66,542; earliest in tile 12, latest ``u_spine_a.sum[3]_reg``
    * - ``clk``
      - TT
      - 595.7
-     - 659.5
+     - 650.0
      - the same registers
    * - ``clk``
      - FF
      - 480.0
-     - 532.7
+     - 533.0
      - earliest in the clock enables, latest in tile 5
    * - ``hclk``
      - SS
@@ -243,7 +242,7 @@ earliest, 444.1 ps), for a reason not found, so from commit ``7882097`` the
 hand-off writes those arcs from the arrivals: the earliest and latest arrival
 over the top's register clock pins and over each tile's clock pin plus the
 tile view's own clock tree path, counted from the clock's edge. In the
-twelfth run's views they read, rising:
+fourteenth run's views they read, rising:
 
 .. list-table:: Clock tree path arcs of the ``maupin_tr`` timing models (ps)
    :header-rows: 1
@@ -254,9 +253,9 @@ twelfth run's views they read, rising:
      - TT
      - FF
    * - ``clk``
-     - 719.1 to 909.6
-     - 545.1 to 679.8
-     - 435.6 to 548.0
+     - 719.1 to 905.2
+     - 545.1 to 672.1
+     - 435.6 to 540.2
    * - ``hclk``
      - 90.0 to 169.6
      - 70.0 to 128.3
@@ -265,7 +264,7 @@ twelfth run's views they read, rising:
 They are not flat timing's figures: the models leave out the port driver
 and take each tile's insertion from the tile view's own arcs. At SS the
 earliest ``clk`` arc lies 72.2 ps below flat timing's earliest register and
-the latest 22.7 ps above its latest. Flat timing's figure is the mean of the
+the latest 26.2 ps above its latest. Flat timing's figure is the mean of the
 early and late arrivals, with the port's ``BUFx2`` driver; the arc is the
 early arrival alone, without the driver. A probe of an earlier layout (the
 tenth closure run's, with the same tree) split the gap at SS into the driver
@@ -488,12 +487,12 @@ the sum to 2%.
      - 1.5%
      - 2.65% (18.6 mV, tile 9)
      - 3.77% (26.4 mV, tile 12)
-     - top sign-off of the twelfth run's layout (release 1.3)
+     - top sign-off of the fourteenth run's layout (release 1.5)
    * - tile, pins to cells
      - 0.5%
      - 0.24% (1.69 mV)
      - 0.26% (1.81 mV)
-     - tile sign-off, twelfth run's layout
+     - tile sign-off, twelfth run's layout (the tile of release 1.5)
    * - both levels
      - 2%
      - 2.89%
@@ -540,17 +539,17 @@ Power
      - Power
      - Source
    * - full load
-     - 516.9 mW, sixteen tiles at 29.85 mW each (477.6 mW) and 39.2 mW in
+     - 516.95 mW, sixteen tiles at 29.85 mW each (477.6 mW) and 39.3 mW in
        the top's own cells
-     - sign-off's power check of the twelfth run's layout on the top
-       testbench's workload run (release 1.3), each tile at its own
+     - sign-off's power check of the fourteenth run's layout on the top
+       testbench's workload run (release 1.5), each tile at its own
        sign-off figure
    * - idle
-     - 10.57 mW, 2.05% of full load against a limit of 15%: 8.77 mW in the
-       top's own cells, 1.80 mW in the sixteen tiles, and 7.90 mW of the
+     - 10.63 mW, 2.06% of full load against a limit of 15%: 8.83 mW in the
+       top's own cells, 1.80 mW in the sixteen tiles, and 7.96 mW of the
        whole in the clock trees of both levels
      - sign-off's power analysis on the idle testbench run at both levels,
-       idle power check on the twelfth run's layout
+       idle power check on the fourteenth run's layout
 
 The idle testbench run loads the coefficients and runs the loop on traffic,
 then holds ``smp_valid`` low and ``smp_data`` at zero for 1,100 ``clk`` cycles
@@ -599,16 +598,19 @@ exist only in the netlist after the flow has stitched them.
 Open items
 ==========
 
-The layouts of the thirteenth closure run (release 1.4) miss the following,
+The layouts of the fourteenth closure run (release 1.5) miss the following,
 each recorded in sign-off's pending list or in the project's own checks:
 
 * Static IR drop in the top of 2.65% on VDD and 3.77% on VSS against 1.5%, and
   2.89% and 4.03% for both levels against 2%. Three grids were tried; what
   limits it is the M6 and M7 room over the tiles.
-* The top delivers the tile's broadcast inputs up to 236 ps after the tile's
-  input budget and takes up to 295 ps more than its output budget (Maupin-TR
-  specification, section Tile port budgets); flat timing of both levels
-  meets every path across the boundary.
+* The top delivers the tile's broadcast inputs up to 235 ps after the tile's
+  input budget, takes up to 277 ps more than its output budget, needs
+  ``sym_data`` held up to 60.6 ps after the reference against the 0 ps
+  minimum, and lets inputs arrive up to 9.7 ps before that minimum at FF
+  (Maupin-TR specification, section Tile port budgets; ``rst_n`` is within
+  its budget); flat timing of both levels meets every path across the
+  boundary.
 * Size of about 1.03 million cells against the requirements' 412,000, because
   the band-edge detector's products cost about 32,000 cells a tile (Maupin-TR
   specification, section Floorplan and budgets).

@@ -981,15 +981,18 @@ tile's registers.
 Every minimum delay is 0 ps: a tile input may change at the tile's mean clock
 arrival, and a tile output is taken no earlier.
 
-The budgets were measured against the twelfth closure run's routed and
-extracted top (RTL of ``8ec0e3f``) with ``make top-port-arrivals``
-(``flow/top/port_arrivals.tcl``, one corner a session): the reference of each
-tile is its clock pin's arrival, midway between early and late, plus the
-tile's mean register arrival from its abstract; inputs give the latest
-arrival at SS and the earliest at FF, outputs the part of the cycle that the
-top takes after the pin at SS, each the worst over the sixteen tiles:
+The top's figures against these budgets come from the released layout, the
+fourteenth closure run (release 1.5), with ``make top-port-arrivals``
+(``flow/top/port_arrivals.tcl``, one corner a session, on the routed and
+extracted top): the reference of each tile is its clock pin's arrival,
+midway between early and late, plus the tile's mean register arrival from
+its abstract; inputs give the latest arrival and the earliest, outputs the
+part of the cycle that the top takes after the pin and how long after the
+reference the top needs the output held, each the worst over the sixteen
+tiles. ``make signoff`` compares them at SS and FF with the tile's
+constraints (``scripts/tile_ports.py``, own check ``tile_ports``).
 
-.. list-table:: Tile ports against the top, twelfth closure run (ps)
+.. list-table:: Tile inputs against the top, fourteenth closure run (ps)
    :header-rows: 1
 
    * - Ports
@@ -999,78 +1002,88 @@ top takes after the pin at SS, each the worst over the sixteen tiles:
      - Budget (max)
    * - ``cfg_wr_data``
      - 512
-     - 706
-     - -4
+     - 685.1
+     - -4.1
      - 450
    * - ``cfg_wr_addr``, ``cfg_wr_en``, ``cfg_commit``
      - 144
-     - 669
-     - 3
+     - 670.9
+     - 3.4
      - 450
    * - ``phs_base``, ``phs_step``, ``phs_scale``
      - 1,024
-     - 671
-     - 2
+     - 671.7
+     - 2.3
      - 450
    * - ``win_data``, ``win_valid``
      - 1,360
-     - 693
-     - -19
+     - 685.1
+     - -9.7
      - 450
    * - ``scan_in``
      - 16
-     - 561
-     - 10
+     - 552.7
+     - 8.8
      - 450
    * - ``rst_n``
      - 16
-     - 298
-     - -7
+     - 216.7
+     - -6.7
      - 300
 
-.. list-table:: Tile outputs against the top, twelfth closure run (ps)
+.. list-table:: Tile outputs against the top, fourteenth closure run (ps)
    :header-rows: 1
 
    * - Ports
      - Pins
      - Taken by the top, SS
+     - Held after the reference, worst of SS and FF
      - Budget (max)
    * - ``sym_data``
      - 1,024
-     - 556
+     - 561.4
+     - 60.6
      - 500
    * - ``sym_valid``
      - 64
-     - 657
+     - 661.3
+     - 14.0
      - 500
    * - ``ted_sum``
      - 640
-     - 785
+     - 777.1 (502.6 at FF)
+     - -3.4
      - 500
    * - ``ted_valid``
      - 16
-     - 593
+     - 639.5
+     - -50.3
      - 500
    * - ``scan_out``
      - 16
-     - 594
+     - 602.6
+     - -105.8
      - 500
 
 ``tile_index`` is tied per tile and ``scan_en`` held by the constraints, so
 neither is timed.
 
-The top delivers the broadcast inputs 111 to 256 ps after their budget,
-``rst_n`` within its own (298 ps against 300), and takes up to 285 ps more
-than the budget after the detector sums, while the
-tile's own paths from and to those pins are short: the tile's registers take
-every input in the first stage and drive every output from a register.
-The earliest inputs arrive up to 19 ps before the 0 ps minimum at FF
-(``win_data``). Flat timing of both levels in that run, on the
-final netlists and extracted parasitics in both modes at SS, TT and FF,
-meets every path across the tile boundary (worst setup +7.4 ps at SS, worst
-hold +0.7 ps at FF), so the budgets were not derived again: they are the
-tile's own constraints, which the top does not hold, and the flat run is the
-check of the combined paths.
+The top delivers ``rst_n`` within its budget (216.7 ps against 300) and the
+broadcast inputs up to 235 ps after theirs, takes up to 277 ps more than the
+budget after the detector sums (and 2.6 ps more at FF), and needs
+``sym_data`` and ``sym_valid`` held up to 60.6 ps after the reference
+against the 0 ps minimum; the earliest inputs arrive up to 9.7 ps before the
+0 ps minimum at FF (``win_data``). These misses stay within the figures
+stated for them before: at most 710 ps for the broadcast inputs, at most
+786 ps after the tile outputs and no input earlier than -15 ps at FF. The
+tile's own paths from and to those pins are short: its registers take every
+input in the first stage and drive every output from a register. Flat timing
+of both levels of the released layout, on the final netlists and extracted
+parasitics in both modes at SS, TT and FF, meets every path across the tile
+boundary (worst setup +12.1 ps at SS, worst hold +3.2 ps at SS),
+so the budgets were not derived again: they are the tile's own constraints,
+which the top does not hold where the tables above exceed them, and flat
+timing is the check of the combined paths.
 
 Tile timing views
 -----------------

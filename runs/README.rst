@@ -505,6 +505,18 @@ figures. TNS of the sign-off rows is the total of the missing endpoints.
      - 6,807
      - 47fd105
      - ``top_closure.rst``, ``release.rst``
+   * - fourteenth run, tile port ECO stage on the thirteenth run's shift-mode
+       hold stage (``make signoff``)
+     - ``maupin_tr``
+     - sign-off (OPEN on the drop only, recorded)
+     - +13.7
+     - 0.00
+     - +10.0
+     - 0
+     - 0
+     - 6,811
+     - 14195a1
+     - ``top_closure.rst``, ``release.rst``
 
 ``first_synthesis.rst`` records the cells and flops per unit and the choice of
 16 phases, and ``model_lock.rst`` the loop study of the reference model.

@@ -2,6 +2,75 @@
 Releases
 ========
 
+Release 1.5
+===========
+
+Release 1.5 is the commit that brought this section, tagged ``v1.5``. Its
+build and sign-off inputs are those of ``14195a1``: the RTL of ``8ec0e3f``,
+the tile of release 1.3 and the top of release 1.4 with the tile port ECO
+stage (``runs/top_closure.rst``, section Fourteenth closure run). The release
+commit changes the README, the documents, the reasons in ``signoff/pending``
+and the records in ``runs/``, among them ``runs/signoff.csv``, which
+``make signoff`` wrote with ``--record``. The block is not signed off: the
+tile passes, the top is open on the static drop alone, and among the
+project's own checks the IR sum and the tile port budgets miss.
+
+The run of release 1.5
+----------------------
+
+The tile port ECO stage ran on a copy of release 1.4's build folder with the
+inputs of ``14195a1`` (``flow/top/eco_tree.tcl`` then differed in its opening
+comment alone) in 54 minutes, then the final stage, the
+GDS and the port arrivals. The stamps of that folder, made by whole-file
+hashing, were taken over once by ``STAGE_RESTAMP_FROM=710ad91``, every stage
+kept. A clean checkout of ``14195a1`` in a folder of its own, with an empty
+``HOME`` and that build folder, ran ``make top`` (every stage up to date) and
+``make signoff`` from 04:31 UTC, beside ``make handoff`` (22 views, none
+missing) and ``make top-port-arrivals``; it ended at 06:17 UTC with exit
+status 2 from the two failed own checks: ``signoff: 15 passed, 2 failed``.
+``make signoff-faults`` followed: ``signoff-faults: 12 failed as they must,
+0 did not``. ``bash .ci/run`` in a clean clone of ``14195a1`` with an empty
+``HOME``: ``ci: 8 passed, 0 failed`` in 24 minutes, beside the sign-off.
+
+Results of release 1.5
+----------------------
+
+.. list-table:: ``make signoff`` of release 1.5
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_tr_tile``, ``build_maupin_tr``
+     - pass
+   * - ``signoff run signoff/tr_tile.toml``
+     - SIGNOFF PASS, 26 checks passed: setup +12.1 ps at SS, hold +5.9 ps at
+       FF, 29.85 mW
+   * - ``signoff run signoff/maupin_tr.toml``
+     - SIGNOFF OPEN, 28 checks passed, open: ir (2.65% and 3.77%); setup
+       +13.7 ps at SS, hold +10.0 ps at FF, clock-pin slew 48.8 ps at TT, port
+       skew 14.0 ps at SS on ``clk``, 516.95 mW, 47,253 placed cells,
+       ``frozen`` passed
+   * - ``scan_shift``, ``slvt_share``, ``utilization`` of each level
+     - pass: chains of 3,870 and up to 4,618; SLVT 5.37% and 3.57%;
+       utilization 62.38% and 14.19%
+   * - ``flat_timing``
+     - pass: setup +12.1 ps at SS in ``func``, hold +3.2 ps at SS, +3.8 ps
+       at FF, in both modes
+   * - ``clock_skew``
+     - pass: 87.7 ps at SS, 54.4 ps at TT, 53.0 ps at FF
+   * - ``clock_slew``
+     - pass: 54.8 ps at SS, 50.8 ps at TT, 50.6 ps at FF
+   * - ``tile_ports``
+     - fail: 23 misses, each a row of ``signoff/pending``; ``rst_n`` at
+       216.7 ps at SS, ``ted_sum`` 777.1 ps taken, earliest input -9.7 ps at
+       FF, broadcast inputs at 685.1 ps
+   * - ``idle_power_ratio``
+     - pass: 10.63 mW against 516.95 mW at TT, 2.06%
+   * - ``ir_drop``
+     - fail: 2.89% on VDD and 4.03% on VSS, both levels summed
+   * - ``xprop_reset``
+     - pass
+
 Release 1.4
 ===========
 
